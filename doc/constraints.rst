@@ -181,12 +181,9 @@ and takes the grade from the derates and limits of the constraint file.
 Checks and open items
 ---------------------
 
-An early sign-off run on a trial synthesis of the RTL, before scan stitching,
-passes the checks of constrained paths and exceptions in both modes. Its
-check of the constraints fails on one item: the locked sign-off limits give
-no input budget for ``hresetn``, so its input delay is reported as unbudgeted
-in func. An entry for ``hresetn`` in func with ``input_ns = [0.0, 11.0]``
-clears it, as an early run with that entry showed.
+The sign-off limits give ``hresetn`` the AHB-Lite input budget in func
+(0.0 to 11.0 ns, driven by ``sg13g2_buf_4``), the budget that the constraints
+above use, so its recovery and removal are timed on ``hclk`` like the bus.
 
 The handling of stitched chains (their clocks and exceptions) was checked only
 on a small netlist with the top's ports, and the reference pins after the

@@ -60,6 +60,14 @@ output_ns = [0.0, 11.0]
 driver = "sg13g2_buf_4"
 load_ff = 10
 
+# AHB-Lite reset, released on hclk like the bus
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 11.0]
+driver = "sg13g2_buf_4"
+load_ff = 10
+
 # Scan chains at the tester
 [[timing.port]]
 name = "scan_in*"
@@ -96,3 +104,9 @@ max = 150
 [[goal]]
 figure = "bench_latency_cycles"
 max = 40
+
+# Outline at RTL freeze: 62% starting utilization of the frozen synthesis on the L of a 1.5:1 box,
+# 3345.60 x 2230.40 um
+[[goal]]
+figure = "die_area_um2"
+max = 7462100
