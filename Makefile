@@ -6,6 +6,7 @@ KIT_DIR ?= build/kit
 SDC_FILE ?= constraints/$(DESIGN).sdc
 RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
 FLOW_DIR := flow/$(DESIGN)
+ECO_CHANGES ?= $(FLOW_DIR)/eco_changes.tcl
 PDK_ROOT ?= /opt/pdk
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -19,7 +20,7 @@ include tools/equiv.mk
 include tools/sim_scan.mk
 include checks.mk
 
-export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT PLATFORM_DIR LAYOUT_HOOKS
+export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT PLATFORM_DIR LAYOUT_HOOKS ECO_CHANGES
 export RTL_FILES := $(RTL_FILES)
 
 STAMPS := $(BUILD_DIR)/stamps
@@ -27,7 +28,7 @@ LOGS := $(BUILD_DIR)/logs
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) tools/tools.mk
 
-.PHONY: all kit synth floorplan place cts route finish views picture check-floorplan signoff early project-checks ci power-sources clean FORCE
+.PHONY: all kit synth floorplan place cts route eco finish views picture check-floorplan signoff early project-checks ci power-sources clean FORCE
 .DELETE_ON_ERROR:
 
 all: finish
@@ -38,6 +39,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 place: $(BUILD_DIR)/3_place.odb
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
+eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
 
 # Content stamps: a stage reruns when the sum of its inputs changes, not their dates
@@ -93,7 +95,11 @@ $(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(FLOW_DIR)/route.tcl)
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(call run_stage,5_route,route)
 
-$(eval $(call stamp,finish,$(BUILD_DIR)/5_route.odb $(SETUP) $(FLOW_DIR)/finish.tcl scripts/merge_gds.py))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(SETUP) $(FLOW_DIR)/eco.tcl $(ECO_CHANGES)))
+$(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
+	$(call run_stage,5_eco,eco)
+
+$(eval $(call stamp,finish,$(BUILD_DIR)/5_eco.odb $(SETUP) $(FLOW_DIR)/finish.tcl scripts/merge_gds.py))
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.md5
 	$(call run_stage,6_final,finish)
 

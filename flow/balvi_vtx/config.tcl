@@ -77,6 +77,9 @@ set hold_margin 0.1
 set setup_margin 0.0
 set place_setup_margin 0.1
 
+# ECO
+set eco_setup_margin 0.05
+
 # Clock tree
 set cts_cluster_size 8
 set cts_cluster_diameter 60

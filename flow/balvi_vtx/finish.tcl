@@ -1,6 +1,6 @@
 # Fill and final reports
 
-set ::env(STAGE_INPUT) 5_route
+set ::env(STAGE_INPUT) 5_eco
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 set_propagated_clock [all_clocks]

@@ -46,5 +46,4 @@ repair_antennas -ratio_margin 10
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_route_layer \
   -output_drc [report_path 5_route.drc.rpt] -droute_end_iter 64 -verbose 1
 check_antennas -report_file [report_path 5_route.antenna.rpt]
-run_hook route
 write_stage 5_route

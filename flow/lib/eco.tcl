@@ -1,0 +1,114 @@
+# ECO bookkeeping
+
+# Note each instance's master and each net's routed length
+proc eco_snapshot {} {
+  set block [ord::get_db_block]
+  set cells [dict create]
+  foreach inst [$block getInsts] {
+    dict set cells [$inst getName] [[$inst getMaster] getName]
+  }
+  set wires [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      dict set wires [$net getName] [$wire getLength]
+    }
+  }
+  return [list $cells $wires]
+}
+
+# Name the net on each signal pin of an instance
+proc eco_pin_nets {inst_name} {
+  set inst [[ord::get_db_block] findInst $inst_name]
+  set pins {}
+  if {$inst eq "NULL"} {
+    return $pins
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pins "[[$iterm getMTerm] getName]=[$net getName]"
+    }
+  }
+  return [join $pins " "]
+}
+
+# List what changed between two snapshots, cell by cell and net by net
+proc eco_report_changes {before after file} {
+  lassign $before cells_before wires_before
+  lassign $after cells_after wires_after
+  set resized {}
+  set added {}
+  set removed {}
+  dict for {name master} $cells_after {
+    if {![dict exists $cells_before $name]} {
+      lappend added [list $name $master]
+    } elseif {[dict get $cells_before $name] ne $master} {
+      lappend resized [list $name [dict get $cells_before $name] $master]
+    }
+  }
+  dict for {name master} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      lappend removed [list $name $master]
+    }
+  }
+  set rerouted {}
+  dict for {name length} $wires_after {
+    if {![dict exists $wires_before $name]} {
+      lappend rerouted [list $name new $length]
+    } elseif {[dict get $wires_before $name] != $length} {
+      lappend rerouted [list $name [dict get $wires_before $name] $length]
+    }
+  }
+  dict for {name length} $wires_before {
+    if {![dict exists $wires_after $name]} {
+      lappend rerouted [list $name $length removed]
+    }
+  }
+
+  set out [open $file w]
+  puts $out "ECO changes: [llength $resized] resized, [llength $added] added, [llength $removed] removed cells, [llength $rerouted] nets rerouted"
+  if {[llength $resized] + [llength $added] + [llength $removed] + [llength $rerouted] == 0} {
+    puts $out "No change was needed."
+  }
+  puts $out "\nResized cells (instance, old master, new master, pins)"
+  foreach item [lsort -index 0 $resized] {
+    lassign $item name old new
+    puts $out "  $name $old -> $new  [eco_pin_nets $name]"
+  }
+  puts $out "\nAdded cells (instance, master, pins)"
+  foreach item [lsort -index 0 $added] {
+    lassign $item name master
+    puts $out "  $name $master  [eco_pin_nets $name]"
+  }
+  puts $out "\nRemoved cells (instance, master)"
+  foreach item [lsort -index 0 $removed] {
+    puts $out "  [join $item { }]"
+  }
+  puts $out "\nRerouted nets (net, routed length before and after, dbu)"
+  foreach item [lsort -index 0 $rerouted] {
+    puts $out "  [join $item { }]"
+  }
+  close $out
+  flow_log "ECO changed [llength $resized] cell sizes, added [llength $added] and removed [llength $removed] cells, rerouted [llength $rerouted] nets"
+}
+
+# Time the routed wires at both corners and count what misses
+proc eco_check {stage} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
+  write_spef [build_path $stage.spef]
+  foreach corner $::corners {
+    read_spef -corner $corner [build_path $stage.spef]
+  }
+  set file [report_path $stage.misses.rpt]
+  set out [open $file w]
+  foreach corner $::corners {
+    puts $out "$corner setup WNS [format %.3f [worst_slack -max -corner $corner]] ns, hold WNS [format %.3f [worst_slack -min -corner $corner]] ns"
+  }
+  close $out
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $file
+  report_timing_summary $stage
+  set misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  flow_log "$stage: $misses slew, capacitance and fanout misses"
+  return $misses
+}
