@@ -67,7 +67,6 @@ set evbuf_west_room 200.0
 set notch_channel_min 300.0
 set row_corner_width 300.0
 set row_corner_depth 60.0
-set row_corner_density 50
 
 # Placement
 set place_density 0.80

@@ -164,14 +164,19 @@ dict for {lane macros} $lane_macros {
   }
   flow_log "lane $lane: [llength $slivers] slivers beside its table row closed to vertical wires"
 
-  # Thin the cells at the inner end of a row between two lanes, where the outer lane's nets turn
-  # round the row and overflowed
-  if {$lane == 1} {
-    set corner_x1 [expr {$last_x1 + $row_corner_width}]
-    set thin [odb::dbBlockage_create $block [dbu $last_x1] [dbu [expr {$row_y0 - $row_corner_depth}]] \
-      [dbu $corner_x1] [dbu [expr {$row_y1 + $row_corner_depth}]]]
-    $thin setMaxDensity $row_corner_density
-    flow_log "lane $lane: cells at the row's inner end limited to $row_corner_density%"
+  # Keep cells off the inner end of a row between two lanes, where the outer lane's nets turn
+  # round the row. Global routing overflowed there, at lane 1's row and then at lane 2's.
+  if {$lane in {1 2}} {
+    if {$lane == 1} {
+      set corner_x0 $last_x1
+      set corner_x1 [expr {$last_x1 + $row_corner_width}]
+    } else {
+      set corner_x0 [expr {$first_x0 - $row_corner_width}]
+      set corner_x1 $first_x0
+    }
+    odb::dbBlockage_create $block [dbu $corner_x0] [dbu [expr {$row_y0 - $row_corner_depth}]] \
+      [dbu $corner_x1] [dbu [expr {$row_y1 + $row_corner_depth}]]
+    flow_log "lane $lane: no cells within $row_corner_width um of the row's inner end"
   }
 }
 

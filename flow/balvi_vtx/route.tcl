@@ -19,7 +19,9 @@ foreach net [[ord::get_db_block] getNets] {
 flow_log "[llength $::trunk_net_names] nets on the trunk rule"
 run_hook trunk
 
-# Global route, which must end without overflow
+# Global route, which must end without overflow. The router writes a congestion report only where
+# it overflows, so drop those of earlier runs.
+file delete [report_path 5_route.congestion.rpt] [report_path 5_route.congestion_repair.rpt]
 global_route -congestion_iterations 100 -congestion_report_file [report_path 5_route.congestion.rpt] -verbose
 estimate_parasitics -global_routing
 report_timing_summary 5_route_global
@@ -30,8 +32,9 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
-global_route -start_incremental
-global_route -end_incremental -congestion_report_file [report_path 5_route.congestion_repair.rpt]
+
+# Route again in full, since incremental routing round the repairs left a few tracks of overflow
+global_route -congestion_iterations 100 -congestion_report_file [report_path 5_route.congestion_repair.rpt] -verbose
 
 # Antennas, with diodes where jumpers don't serve
 repair_antennas -ratio_margin 10
