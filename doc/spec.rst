@@ -462,10 +462,17 @@ Size
 
 The first synthesis with every register kept gave about 159,900 cells, of
 which 25,835 are flip-flops, with 2.520 mm2 of standard-cell area and 0.870
-mm2 in the 12 SRAM macros. Each lane takes about 37,700 cells. Five lanes
-would come to about 197,000 cells, further from the planned 105,000 than four
-lanes, so ``LANES`` stays 4 and the planned size of the block is about 160,000
-cells. The unit counts are in the run record of the first synthesis.
+mm2 in the 12 SRAM macros. Each lane takes about 37,700 cells.
+
+``LANES`` is 4 because four is the smallest count that meets the throughput.
+A 32-track event has 496 pairs and a beat forms at most one pair in each
+lane, so three lanes would need at least 166 beats (187 with the rounds of
+the pair scheduler), over the 150 cycles that the 1 MHz accept rate leaves
+at 150.3 MHz. Three lanes would come to about 122,000 cells, nearer the
+planned 105,000, and five lanes to about 197,000. Four lanes are therefore
+also nearer the planned size than five, and the planned size of the block is
+about 160,000 cells. The unit counts are in the run record of the first
+synthesis.
 
 Floorplan
 ---------
@@ -475,6 +482,14 @@ receiver. The notch is covered by placement and routing blockages on every
 layer, so the core is L-shaped. Starting utilization is the synthesized
 standard-cell area plus the macro area over the L's row area, and it is 62%.
 That needs an L of 3.390 / 0.62 = 5.47 mm2.
+
+Starting utilization is counted on the synthesized netlist, before the scan
+flip-flops are swapped in. The floorplan stage then swaps 25,835 flip-flops
+for their scan twins (0.375 mm2 more) and gives each tied pin a tie cell of
+its own (0.138 mm2), so the floorplan's netlist fills 68.8% of the L with the
+scan flip-flops counted and 71.3% with the tie cells too. The clock tree and
+the repairs add the rest, and the placed design fills the figure that the
+floorplan check reports (73.4% on the first full pass).
 
 =====================  ==========================
 Item                   Size
@@ -518,8 +533,9 @@ southwest quarter, with their pins facing the preselection to the west, the
 scheduler to the east, and a 250 um channel between the pairs. The channels
 along the notch edges hold no macro and are at least 0.3 mm wide. Lane 0's
 nets pass lane 1's table row through the channel at the row's inner end,
-where global routing overflowed, so a 300 x 239 um box there carries a
-placement blockage of 50%. The placer leaves that box empty. Track pins
+and lane 3's nets pass lane 2's row in the same way. Global routing
+overflowed at both row ends, so a 300 x 239 um box at the inner end of each
+of the two rows carries a full placement blockage. Track pins
 are on the west edge. Candidate, AHB, clock, reset and test pins are on the
 south edge. The notch edges carry no pins.
 
