@@ -32,7 +32,8 @@ proc place_block_pins {} {
   # Keep every south pin clear of the macros, so that no pin net runs under one. The fabric's
   # pins face its logic in the channel between the pairs, the rest lie east of the buffer.
   set_io_pin_constraint -pin_names [port_names {ahb_* hclk hresetn}] -region bottom:$channel_start-$channel_end
-  place_pin -pin_name clk -layer $pin_layer_south -location [list [snap_down [expr {$east_start + 20.0}] 0.48] 0.0] -pin_size {0.30 0.60}
+  # Centre the clock pin half its height above the die edge, so that all of it lies inside the box
+  place_pin -pin_name clk -layer $pin_layer_south -location [list [snap_down [expr {$east_start + 20.0}] 0.48] 0.30] -pin_size {0.30 0.60}
   set_io_pin_constraint -pin_names [port_names {rst_n cand_*}] -region bottom:[expr {$east_start + 40.0}]-$east_end
   set_io_pin_constraint -pin_names [port_names {test_mode scan_en scan_in* scan_out*}] -region bottom:[expr {$east_start + 40.0}]-$east_end
 
