@@ -58,7 +58,10 @@ proc balvi_constraints {} {
     }
 
     # Drivers and loads (pF)
-    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    # Timing models leave the driver out, because a model would count it into every arc and the chip adds its own
+    if {![balvi_setting SDC_LEAVE_DRIVER_OUT 0]} {
+        set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+    }
     set_load 0.010 [get_ports {trk_ready ahb_hreadyout ahb_hresp ahb_hrdata[*] scan_out[*]}]
     set_load 0.020 [get_ports {cand_valid cand_last cand_data[*]}]
 
