@@ -95,34 +95,114 @@ Clock trunk
 ``scripts/trunk_report.tcl`` walks the clocks in the same way and calls a net a
 trunk net when none of its loads is a register or macro clock pin. This
 takes in the nets that feed clock gates and the upper nets of the trees
-behind them. It lists every trunk net with its level, driver, rule and wire.
+behind them. On a routed stage it lists every trunk net with its level,
+driver, rule, the length and width of its wire on each layer, its longest
+pin-access piece, its least spacing and the worst slew at its pins, and the
+net fails if it breaks any of the limits below.
 
-====================================================  ===========================================
-Item                                                  Limit
-====================================================  ===========================================
-Rule ``clock_trunk`` in the database                  Metal4 and Metal5 at 0.40 um width and
-                                                      0.42 um spacing
-Rule of every trunk net                               ``clock_trunk``
-Routed trunk wire (5_route, 6_final)                  Metal4 and Metal5, 0.40 um wide or more
-Pieces on other layers or narrower                    2.5 um long at most
-Slew at every pin of every clock net, leaves too      0.5 ns at most
-====================================================  ===========================================
+=====================================================  =======================================
+Item                                                   Limit
+=====================================================  =======================================
+Rule ``clock_trunk`` in the database                   Metal4 and Metal5 at 0.40 um width and
+                                                       0.42 um spacing
+Rule of every trunk net                                ``clock_trunk``
+Routed trunk wire (5_route, 6_final)                   Metal4 and Metal5 at the rule's width,
+                                                       no wire above Metal5
+Pin-access piece, reach past its pin                   0.96 um at most
+Spacing of the rule's wire to any other shape on its   0.42 um at least
+layer
+Slew at every pin of every clock net, leaves too       0.5 ns at most
+=====================================================  =======================================
 
-Vias and the router's patches for minimum area are not counted. A piece on
-Metal1 to Metal3, or a narrower piece on Metal4 or Metal5, of up to 2.5 um
-(about five routing pitches) is taken as part of the way into a pin. The
-router tapers a wide wire to the default width for its last stretch into a
-pin, up to 1.5 um on the first full pass, and jogs on the lower layers to
-reach the pin's access point, up to 2.4 um. At an allowance of 1.0 um the
-check failed 353 trunk nets of that pass for these pieces alone, while wire
-that strayed from the trunk layers on earlier layouts ran for 29 to 60 um. ``TRUNK_WIDTH``,
-``TRUNK_SPACING``, ``TRUNK_STUB_MAX`` and ``CLOCK_SLEW_MAX`` change the
+A pin-access piece is any wire of a trunk net on Metal1 to Metal3, or any wire
+on Metal4 or Metal5 narrower than the rule. Its reach is the Manhattan
+distance from the box of the nearest pin of the net to the far end of the
+piece's centre line. Vias, the router's patches and segments no longer than
+they are wide (the landings of vias) are not counted. ``TRUNK_WIDTH``,
+``TRUNK_SPACING``, ``TRUNK_ACCESS_MAX`` and ``CLOCK_SLEW_MAX`` change the
 limits. The rule itself is made by the kit grade
 (``build/kit/clock_trunk_ndr.tcl``).
 
-Before routing, only the rule is checked. The routed spacing, the layers of
-the leaf nets and the clock slew at the typical corner, which sign-off judges,
-are not checked.
+Pin-access allowance
+~~~~~~~~~~~~~~~~~~~~
+
+The allowance follows from the cells on the trunk and the tracks above them.
+The trunk nets connect the pins A and X of ``sg13g2_buf_2``, ``_4``, ``_8``
+and ``_16`` and the pins CLK and GCLK of ``sg13g2_slgcp_1``, and every one of
+these pins is on Metal1.
+
+* Metal2 and Metal4 have their tracks at the same 0.48 um pitch and offset,
+  and Metal1, Metal3 and Metal5 at 0.42 um. The cells are whole sites wide
+  (0.48 um) and the rows are nine Metal1 pitches high (3.78 um), so each of
+  these pins holds a point where a vertical and a horizontal track cross, in
+  every orientation.
+* At that point Via1, Via2 and Via3 stack straight up to a Metal4 track, and
+  Via4 to Metal5. With the track above the pin free, the way into the pin
+  needs no wire on Metal1 to Metal3 beyond the vias' landings.
+* The track above the pin can carry the trunk wire of another net. A landing
+  at the default width (0.20 um) beside a rule wire (0.40 um) must keep the
+  rule's 0.42 um, so its centre lies at least 0.10 + 0.42 + 0.20 = 0.72 um
+  from the other wire's centre. The next track that far away is the second
+  one, 2 x 0.48 = 0.96 um off on the vertical layers or 2 x 0.42 = 0.84 um
+  on the horizontal ones. The jog to it runs on Metal1, Metal2 or Metal3.
+* The router narrows the rule wire to the default width over the pin, so
+  that it ends no wider than the pin's own shape. This taper lies over the
+  pin, and it reaches past the pin only as far as the landing has moved.
+
+A pin-access piece may therefore reach 0.96 um past its pin. The router's
+patches for minimum area are left out because their size follows from the
+layer's minimum area, not from the way into the pin. The allowance of 2.5 um
+used before this change came from the longest pieces that one layout had,
+and it is withdrawn.
+
+Spacing
+~~~~~~~
+
+The spacing is measured from every segment of rule width on Metal4 and
+Metal5 to every other shape on the same layer: the wires, patches and vias
+of all other nets, the supply wires and vias, the pins and obstructions of
+cells and macros, the ports and the block's obstructions. The distance is
+the Euclidean gap between the two boxes. The trunk wire is filed in bins of
+20 um, and each shape of the layout is compared only with the trunk wire in
+its own bins, so a routed 6_final of 160,000 cells takes about 3 s for
+this part. Nothing is searched beyond 1.0 um, and a net with nothing nearer
+is shown as ``>1.00``. The tapered pieces over the pins are pin-access
+pieces and are not held to the rule's spacing.
+
+On the final layout of the first full pass (commit 8d25efc, run record Clock
+trunk check) the check fails 52 of the 1,050 trunk nets, all on pin access,
+with pieces on Metal1 to Metal3 that reach up to 2.40 um past their pins.
+Every net is on the rule at 0.40 um on Metal4 and Metal5, the least spacing
+is 0.420 um, and the worst slew is 0.354 ns.
+
+Before routing, only the rule and the slew are checked. With no SPEF beside
+the database, the check extracts the routed wires, writes them to
+``STAGE.trunk.spef`` in the reports folder and reads them back. The layers of
+the leaf nets and the clock slew at the typical corner, which sign-off
+judges, are not checked.
+
+Bad copies
+~~~~~~~~~~
+
+``make trunk-faults`` makes two bad copies of ``CHECK_DB`` with
+``scripts/trunk_faults.tcl`` in ``$(BUILD_DIR)/trunk_faults`` and runs the
+check on each. The target fails if the check passes a copy, or fails it
+without the fault that the copy holds.
+
+=========  ==================================================  =============
+Copy       Fault                                               Must fail on
+=========  ==================================================  =============
+unruled    The rule is taken off ``clknet_3_1__f_hclk``, and   rule
+           the net is routed again by an incremental global
+           route and a detailed route
+crowded    A Metal4 wire of a net of its own, 0.20 um wide     spacing
+           and 2 um long, 0.30 um beside that net's first
+           Metal4 segment longer than 10 um
+=========  ==================================================  =============
+
+``FAULT_NET`` and ``FAULT_GAP`` choose another net and gap. The crowded copy
+is timed with the SPEF of ``CHECK_DB``, because the added wire may touch
+another net and extraction then stops.
 
 SRAM read paths
 ---------------

@@ -1,0 +1,102 @@
+# Bad copies for the clock trunk check
+
+set script_dir [file dirname [file normalize [info script]]]
+set fault $::env(TRUNK_FAULT)
+set source_db [file normalize $::env(FAULT_SOURCE)]
+set fault_db [file normalize $::env(FAULT_DB)]
+set stage_number [scan [file tail $source_db] %d]
+if {![file exists $source_db] || ![string is integer -strict $stage_number] || $stage_number < 5} {
+  puts "\[fault\] ERROR: '$source_db' is no routed stage database"
+  exit 1
+}
+
+# Load the routed layout with the flow's settings
+set ::env(VIEW_CORNER) slow
+set ::env(STAGE_INPUT) [file rootname $source_db]
+set ::clock_tree_built 1
+source [file join $script_dir .. flow balvi_vtx setup.tcl]
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+puts "\[fault\] read $source_db"
+
+# Find a trunk net by name, with its rule
+proc trunk_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL" || [$net getNonDefaultRule] eq "NULL"} {
+    puts "\[fault\] ERROR: $name is no net on the trunk rule"
+    exit 1
+  }
+  return $net
+}
+
+switch $fault {
+  unruled {
+    # Take the rule off one trunk net and route that net again, as the flow would have
+    set name [expr {[info exists ::env(FAULT_NET)] ? $::env(FAULT_NET) : "clknet_3_1__f_hclk"}]
+    set net [trunk_net $name]
+    $net setNonDefaultRule NULL
+    odb::dbWire_destroy [$net getWire]
+    puts "\[fault\] took rule and wire off $name"
+
+    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $trunk_layers
+    foreach {layer adjustment} $route_adjustment {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+    set ::trunk_net_names {}
+    foreach other [$block getNets] {
+      if {[$other getNonDefaultRule] ne "NULL"} {
+        lappend ::trunk_net_names [$other getName]
+      }
+    }
+    run_hook trunk
+    global_route -start_incremental
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_route_layer -droute_end_iter 64 -verbose 0
+    if {[$net getWire] eq "NULL"} {
+      puts "\[fault\] ERROR: $name was not routed again"
+      exit 1
+    }
+    puts "\[fault\] routed $name again without the rule"
+  }
+  crowded {
+    # Put a short Metal4 wire of a net of its own 0.30 um beside the first long vertical
+    # Metal4 piece of one trunk net
+    set name [expr {[info exists ::env(FAULT_NET)] ? $::env(FAULT_NET) : "clknet_3_1__f_hclk"}]
+    set gap [dbu [expr {[info exists ::env(FAULT_GAP)] ? $::env(FAULT_GAP) : 0.30}]]
+    set net [trunk_net $name]
+    set target ""
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal4" && [$shape getDY] > [dbu 10.0]} {
+        set target [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "\[fault\] ERROR: $name has no vertical Metal4 piece of 10 um"
+      exit 1
+    }
+    lassign $target x0 y0 x1 y1
+    set middle [expr {($y0 + $y1) / 2}]
+    set stub [odb::dbNet_create $block trunk_fault_wire]
+    $stub setSpecial
+    set swire [odb::dbSWire_create $stub ROUTED]
+    set layer [$tech findLayer Metal4]
+    set wire_x0 [expr {$x1 + $gap}]
+    odb::dbSBox_create $swire $layer $wire_x0 [expr {$middle - [dbu 1.0]}] [expr {$wire_x0 + [dbu 0.20]}] \
+      [expr {$middle + [dbu 1.0]}] STRIPE
+    puts [format "\[fault\] put a Metal4 wire 0.20 um wide and 2 um long %.2f um beside %s at (%.2f, %.2f)" \
+      [microns $gap] $name [microns $x1] [microns $middle]]
+  }
+  default {
+    puts "\[fault\] ERROR: fault '$fault' is neither unruled nor crowded"
+    exit 1
+  }
+}
+
+file mkdir [file dirname $fault_db]
+write_db $fault_db
+puts "\[fault\] wrote $fault_db"
+exit 0
