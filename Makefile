@@ -95,7 +95,7 @@ $(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(FLOW_DIR)/route.tcl)
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(call run_stage,5_route,route)
 
-$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(SETUP) $(FLOW_DIR)/eco.tcl $(ECO_CHANGES)))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(SETUP) $(FLOW_DIR)/eco.tcl $(ECO_CHANGES) scripts/trunk_lib.tcl))
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,5_eco,eco)
 

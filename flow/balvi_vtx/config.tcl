@@ -78,6 +78,11 @@ set place_setup_margin 0.1
 
 # ECO
 set eco_setup_margin 0.05
+# Trunk cells whose pins the router reaches by long jogs move at most this many sites along
+# their row and rows up or down, in up to this many rounds of moves and routing
+set trunk_access_sites 40
+set trunk_access_rows 2
+set trunk_access_rounds 3
 
 # Clock tree
 set cts_cluster_size 8

@@ -4,6 +4,7 @@ set ::env(STAGE_INPUT) 5_route
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/eco.tcl
+source $flow_dir/../lib/trunk_access.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $trunk_layers
 foreach {layer adjustment} $route_adjustment {
@@ -15,6 +16,9 @@ set before [eco_snapshot]
 set eco_changes [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : "$flow_dir/eco_changes.tcl"}]
 flow_log "changes from $eco_changes"
 source $eco_changes
+
+# Move trunk cells that the router reaches by long jogs
+trunk_access_eco
 
 # Time the routed wires at both corners
 eco_check 5_eco_in
