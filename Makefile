@@ -19,6 +19,7 @@ include tools/tools.mk
 include tools/equiv.mk
 include tools/sim_scan.mk
 include checks.mk
+include views.mk
 
 export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT PLATFORM_DIR LAYOUT_HOOKS ECO_CHANGES
 export RTL_FILES := $(RTL_FILES)
@@ -111,16 +112,6 @@ MERGE_GDS := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(foreach sram,$(S
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ -rd lefs="$(MERGE_LEFS)" -rd gds="$(MERGE_GDS)" \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -r scripts/merge_gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
-
-# Hand-off views, one session a corner
-views: $(BUILD_DIR)/6_final.gds
-	$(foreach corner,slow typ fast,VIEW_CORNER=$(corner) $(LAYOUT_RUN) $(LAYOUT_LOG) $(LOGS)/views_$(corner).log $(FLOW_DIR)/views.tcl > /dev/null &&) true
-	mkdir -p $(BUILD_DIR)/views
-	cp $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/views/$(DESIGN).gds
-	cp $(BUILD_DIR)/6_final.v $(BUILD_DIR)/views/$(DESIGN).v
-	cp $(BUILD_DIR)/6_final.spef $(BUILD_DIR)/views/$(DESIGN).spef
-	cp $(BUILD_DIR)/6_final.sdc $(BUILD_DIR)/views/$(DESIGN).sdc
-	ls -l $(BUILD_DIR)/views
 
 # Floorplan and scan targets on the placed design
 PLACED_DEF ?= $(BUILD_DIR)/3_place.def

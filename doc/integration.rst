@@ -1,58 +1,335 @@
 Integration notes
 =================
 
-Balvi-VTX is delivered as a hard block for the trigger chip. This note gives
-what you need to place it, feed it and time it at the chip level.
+Balvi-VTX is delivered to the trigger chip as a hard macro, ``balvi_vtx``,
+on IHP SG13G2. It is a 3345.60 x 2230.40 um box whose northeast quarter
+(1672.80 x 1115.20 um) is left to the link receiver, so the block itself is
+L-shaped. It has one supply, ``VDD`` at 1.2 V with ``VSS``, two clocks,
+``clk`` at 6.652 ns and ``hclk`` at 24.95 ns, and routes its signals on
+Metal1 to Metal5. TopMetal2 is free over the whole block.
 
-Outline and pins
-----------------
+You place it, feed its grid, balance your clocks to it and time it at the
+chip level from the views below. Every figure here comes from the layout of
+the first full pass (commit 8d25efc, run record First full pass), and the
+views and model figures from the views run on that layout (run record
+Hand-off views), unless a row names another run.
 
-The block is a 3345.60 x 2230.40 um box whose northeast quarter (1672.80 x
-1115.20 um) is left to the link receiver. The notch is covered by placement
-and routing blockages on every layer, so chip wires and cells may use it.
+Views
+-----
 
-=============  ========================  ====================================
-Edge           Layer                     Pins
-=============  ========================  ====================================
-West           Metal3                    ``trk_*``, in the southwest quarter
-South          Metal2 and Metal4         ``ahb_*``, ``hclk`` and ``hresetn``
-                                         between the event-buffer macro pairs,
-                                         then ``clk``, ``rst_n``, ``cand_*``
-                                         and the test pins east of the buffer
-North, east,   none                      No pins
-notch edges
-=============  ========================  ====================================
+``make views`` builds the views from the final layout into
+``build/balvi_vtx/views``. They are never committed. Each timing model is
+written in a session of its own, with only its corner's Liberty and SPEF
+loaded.
 
-Signals are routed on Metal1 to Metal5 only. TopMetal2 is free over the whole
-block.
+==============================  =========================================  ======  ===========================
+File                            Contents                                   Corner  Parasitics
+==============================  =========================================  ======  ===========================
+``balvi_vtx.gds``               Layout, merged with the cells and SRAMs    all     none
+``balvi_vtx.v``                 Final netlist, flat, with scan             all     none
+``balvi_vtx_slow.spef``         Extracted parasitics                       slow    nominal x 1.11 (R and C)
+``balvi_vtx_typ.spef``          Extracted parasitics                       typ     nominal
+``balvi_vtx_fast.spef``         Extracted parasitics                       fast    nominal x 0.89 (R and C)
+``balvi_vtx_func_slow.lib``     Timing model, func mode                    slow    ``balvi_vtx_slow.spef``
+``balvi_vtx_func_typ.lib``      Timing model, func mode                    typ     ``balvi_vtx_typ.spef``
+``balvi_vtx_func_fast.lib``     Timing model, func mode                    fast    ``balvi_vtx_fast.spef``
+``balvi_vtx_shift_*.lib``       Timing models, shift mode, each corner     each    that corner's SPEF
+``balvi_vtx.lef``               Abstract                                   all     none
+``balvi_vtx_func.sdc``          Clocks and port budgets, func mode         slow    none
+``balvi_vtx_shift.sdc``         Clocks and port budgets, shift mode        slow    none
+``balvi_vtx.trunk.rpt``         Clock trunk report of the released layout  slow    the flow's SPEF
+==============================  =========================================  ======  ===========================
+
+The GDS and the netlist are the final layout's own, as the first full pass
+wrote them. The views run wrote all the others. The three SPEF files come
+from one extraction of the final DEF with the platform's rules
+(``IHP_rcx_patterns.rules``) and the kit's via resistance.
+Resistance and capacitance are then scaled by 1.11 for the slow corner and
+by 0.89 for the fast one, with the extractor's ``adjust_rc`` command, as the
+sign-off extraction places its maximum and minimum about 11% from nominal.
+The corners use the kit's Liberty at slow_1p08V_125C, typ_1p20V_25C and
+fast_1p32V_m40C (the SRAMs at fast_1p32V_m55C), and the derates of the
+constraints at that corner, so the slow model carries the long-life grade
+(late cell derate 1.113).
+
+Outline and abstract
+--------------------
+
+The abstract is one rectangle of 3345.60 x 2230.40 um with its origin at the
+block's southwest corner. It holds:
+
+* every signal pin on its edge and layer, as placed in the layout, with the
+  antenna data of its net;
+* ``VDD`` and ``VSS`` as supply pins, each the set of its TopMetal1 straps;
+* obstructions over the L on Metal1 to Metal5 and TopMetal1, as two
+  rectangles (the south half, and the northwest quarter);
+* no obstruction on TopMetal2, and none on any layer over the notch.
+
+A LEF macro is a rectangle, and the chip's tools treat the notch in two ways.
+The router sees only the obstructions, so it can use every layer over the
+notch and TopMetal2 over the whole block. The placer and the overlap checks
+see the macro's whole box, so they keep standard cells out of the notch and
+report a macro placed there as an overlap. Place the link receiver in the
+notch by hand with a fixed status, and check it against the obstructions
+rather than the box. The chip-top trial (run record Chip-top trial) placed a
+stand-in of the notch's size less 20 um on each side and routed nets over the
+notch on Metal2 to Metal5 and across the block on TopMetal2.
+
+TopMetal2 is a horizontal layer, so your wires can cross the block on it from
+west to east only. A north-to-south wire must pass through the notch or go
+round the block.
+
+Pins
+----
+
+Signal pins lie on the west edge (track input) and on the south edge (all
+others). The north and east edges and the notch edges carry no pins. South
+pins are 0.20 x 0.72 um on Metal2 or Metal4, west pins 0.72 x 0.20 um on
+Metal3. ``clk`` is the exception: its pin is 0.30 x 0.60 um and centred on
+the south edge, so its lower half (0.3 um) lies outside the box. Within a
+vector the bits do not follow their index along the edge, and the two layers
+share the same positions, so the table gives the range of each vector and its
+least pitch on one layer. The abstract gives every bit's place.
+
+Positions are the pin centres in um from the block's origin, along the edge
+(x on the south edge, y on the west edge).
+
+.. Pin table, generated by scripts/pin_table.py from the final DEF; do not edit by hand
+
+======================  ===  =====  ==============  ==================  ================
+Port                    Dir  Edge   Layer           Position (um)       Least pitch (um)
+======================  ===  =====  ==============  ==================  ================
+*Track input*
+``trk_valid``           in   West   Metal3          449.82
+``trk_sop``             in   West   Metal3          448.98
+``trk_eop``             in   West   Metal3          442.26
+``trk_data[127:0]``     in   West   Metal3          31.50 to 792.54     0.84
+``trk_ready``           out  West   Metal3          450.66
+*Candidates*
+``cand_ready``          in   South  Metal2          1111.20
+``cand_valid``          out  South  Metal2          1196.64
+``cand_last``           out  South  Metal2          1107.36
+``cand_data[63:0]``     out  South  Metal2, Metal4  1191.84 to 1644.96  0.96
+*AHB-Lite*
+``hclk``                in   South  Metal4          673.44
+``hresetn``             in   South  Metal2          662.88
+``ahb_hsel``            in   South  Metal2          690.72
+``ahb_haddr[15:0]``     in   South  Metal2, Metal4  694.56 to 708.00    0.96
+``ahb_htrans[1:0]``     in   South  Metal2, Metal4  689.76 to 732.96
+``ahb_hwrite``          in   South  Metal2          692.64
+``ahb_hsize[2:0]``      in   South  Metal2, Metal4  696.48 to 700.32    3.84
+``ahb_hburst[2:0]``     in   South  Metal2, Metal4  523.68 to 524.64    0.96
+``ahb_hprot[3:0]``      in   South  Metal2, Metal4  524.64 to 732.96    0.96
+``ahb_hwdata[31:0]``    in   South  Metal2, Metal4  667.68 to 723.36    0.96
+``ahb_hready``          in   South  Metal4          693.60
+``ahb_hreadyout``       out  South  Metal2          693.60
+``ahb_hresp``           out  South  Metal2          695.52
+``ahb_hrdata[31:0]``    out  South  Metal2, Metal4  641.76 to 684.96    0.96
+*Core clock and reset*
+``clk``                 in   South  Metal2          1087.20
+``rst_n``               in   South  Metal4          1107.36
+*Test*
+``test_mode``           in   South  Metal2          1110.24
+``scan_en``             in   South  Metal2          1449.12
+``scan_in[31:0]``       in   South  Metal2, Metal4  1108.32 to 1652.64  0.96
+``scan_out[31:0]``      out  South  Metal2, Metal4  1545.12 to 1638.24  0.96
+======================  ===  =====  ==============  ==================  ================
+
+.. End of the generated pin table
+
+The table is written from the final DEF by::
+
+   python3 scripts/pin_table.py build/balvi_vtx/6_final.def doc/integration.rst
 
 Supply
 ------
 
-The block has one supply, ``VDD`` at 1.2 V with ``VSS``. The grid has Metal1
-rails on every row, Metal5 straps over the SRAMs, and TopMetal1 straps 4 um
-wide at a pitch of 75.6 um, which are the block's supply pins. Each strap runs
-from the south core edge to the north core edge, or to the notch in the
-southeast arm.
+The grid has Metal1 rails on every row, Metal5 straps over the SRAMs, and
+TopMetal1 straps 4 um wide at a pitch of 75.6 um, alternating ``VDD`` and
+``VSS``. The TopMetal1 straps are the block's supply pins. Each runs from the
+south core edge to the north core edge, or to the notch in the southeast arm.
 
-The chip must connect every TopMetal1 strap at both of its ends, with its
-TopMetal2 straps along the block's south and north edges and along the notch.
-The static IR drop check in sign-off assumes exactly these feed points, two on
-each of the 44 straps of each net, and no other. The list is generated from
-the floorplan's grid by ``make power-sources``. Feeding the straps along
-their length as well only lowers the drop.
+You must feed every TopMetal1 strap at both of its ends, from your TopMetal2
+straps along the block's south and north edges and along the notch. The IR
+drop figure assumes exactly these 88 feed points on each net, two on each of
+the 44 straps, and no other. They are listed in ``signoff/power_sources.toml``,
+which ``make power-sources`` generates from the floorplan's grid. Feeding the
+straps along their length as well only lowers the drop.
 
-Static IR drop must stay within 3% of the supply on ``VDD`` and on ``VSS``,
-with the power of the bench's sustained workload.
+The static IR drop limit of 3% of the supply (36 mV) covers the block and the
+chip's grid together, because the two drops add. The block takes 1.0%
+(12 mV) of it, from the feed points to its cells, and leaves 2.0% (24 mV) to
+your grid, from the pads to the feed points.
 
-Timing
-------
+=====================  ===============  ===================================================
+Drop                   Budget           Measured
+=====================  ===============  ===================================================
+Block, ``VDD`` and     1.0% (12 mV)     0.57% (6.8 mV), whole sign-off of commit 8d25efc
+``VSS``                                 (run record First full pass)
+Chip grid to the       2.0% (24 mV)     yours
+feed points
+=====================  ===============  ===================================================
 
-The block's constraints give the port budgets of the chip's plan: 2.7 ns for
-the track input, 3.3 ns for the candidates, and 11 ns for the AHB-Lite port,
-each counted from the mean clock arrival at the block's registers (see the
-constraints description, section Port budgets). The clock trees of
-``clk`` and ``hclk`` start at the block's pins, and their insertion delay is in
-the clock report of the final layout. The hand-off views (``make views``)
-hold a timing model at the slow, typical and fast corners, each written in a
-session of its own.
+The block's figure is given here alone, and the closure run will update it.
+
+Clocks and resets
+-----------------
+
+The clock trees of ``clk`` and ``hclk`` start at the block's pins. For your
+clock balancing, the table gives the late arrival at the block's registers,
+derated, from an ideal edge at the pin and without a driver (run record
+Hand-off views).
+
+======  =========  ==================  ===========  =====================
+Clock   Corner     Insertion (ns)      Mean (ns)    Clock pins
+======  =========  ==================  ===========  =====================
+clk     slow       1.800 to 2.361      1.966        25,614
+clk     typ        1.086 to 1.476      1.198
+clk     fast       0.719 to 1.010      0.804
+hclk    slow       0.584 to 0.635      0.618        237
+hclk    typ        0.362 to 0.408      0.392
+hclk    fast       0.248 to 0.287      0.273
+======  =========  ==================  ===========  =====================
+
+The count includes the 16 clock pins of the SRAM macros. The timing models
+carry the trees as clock tree paths, so your timer adds their delay only with
+propagated clocks. Those paths leave the derates out (for ``clk`` at slow,
+1.60 ns early and 2.15 ns late from an ideal edge), and the port checks and
+output arcs are built against them, so the models time the ports correctly.
+Balance your clocks to the derated insertion in the table.
+
+Port budgets
+~~~~~~~~~~~~
+
+Each port budget counts from the mean clock arrival at the block's
+registers, that is the edge at the block's clock pin plus the mean insertion
+above. If you balance your launching and capturing registers to that mean,
+the budget is what your side of the path may take, your register's clock to
+output and the wire included.
+
+==============  ==========================================  =======  =========  ==========  ====
+Interface       Ports                                       Clock    Input max  Output max  Min
+==============  ==========================================  =======  =========  ==========  ====
+Track input     ``trk_valid``, ``trk_sop``, ``trk_eop``,    clk      2.7        2.7         0.0
+                ``trk_data``, ``trk_ready``
+Candidates      ``cand_*``                                  clk      3.3        3.3         0.0
+AHB-Lite        ``ahb_*``                                   hclk     11.0       11.0        0.0
+Fabric reset    ``hresetn``                                 hclk     11.0                   0.0
+Test enables    ``scan_en``, ``test_mode``                  clk      10.0                   0.0
+Scan chains     ``scan_in``, ``scan_out``                   chain's  10.0       10.0        0.0
+==============  ==========================================  =======  =========  ==========  ====
+
+Times are in ns. The block assumes that an ``sg13g2_buf_4`` drives each input
+and that each output sees 10 fF (20 fF on ``cand_*``). ``rst_n`` has no
+budget, because it is asynchronous (see below). The files
+``balvi_vtx_func.sdc`` and ``balvi_vtx_shift.sdc`` hold these budgets for
+each mode, written before the clock tree, so each delay names its clock and
+no pin inside the block.
+
+Resets
+~~~~~~
+
+Each domain has a reset of its own, and either can be asserted alone at any
+time. Start ``clk`` and ``hclk`` first. You can then release the two resets
+in either order, as the interface description says (section Software
+sequence).
+
+=============  ======  ====================================================
+Reset          Domain  What the chip must do
+=============  ======  ====================================================
+``rst_n``      clk     Assert it at any time. It is released inside the
+                       block through a two-flop synchronizer on ``clk``, so
+                       its release needs no timing at the chip.
+``hresetn``    hclk    Release it on a rising edge of ``hclk``, within the
+                       11 ns input budget. The fabric uses it without a
+                       synchronizer, and its recovery and removal are timed.
+=============  ======  ====================================================
+
+Scan
+~~~~
+
+Every flip-flop is a mux-scan flop on one of 32 chains: chains 0 to 30 on
+``clk`` with 825 or 826 flops, and chain 31 on ``hclk`` with 237 flops (see
+the design-for-test guide, section Chains). The tester shifts at 25 MHz
+(40 ns on both clocks) with ``scan_en`` and ``test_mode`` at 1 and both resets
+held high. Capture runs with ``scan_en`` at 0 and ``test_mode`` at 1. In the
+func mode ``scan_en`` and ``test_mode`` must be 0. ``scan_en`` reaches every
+scan flop and the test enable of every clock gate, so drive it from a buffer
+tree of your own if it comes from far.
+
+Timing models
+-------------
+
+Read the model of each corner in the session of that corner, with propagated
+clocks. The models already hold the block's own derates, so do not derate the
+``balvi_vtx`` instance again at the top. They hold no input driver, so your
+driver counts once, in your timing.
+
+The func models time the functional ports with ``scan_en`` and ``test_mode``
+at 0, so they have no arcs on the scan ports. The shift models time the scan
+ports at 40 ns. These inputs have no arcs, because the block does not read
+them: ``trk_data[127:112]``, ``ahb_hburst``, ``ahb_hprot`` and
+``ahb_htrans[0]``.
+
+Each func model was compared with the block's own timing at its corner, on
+the same SPEF, port by port (``make views-compare``, run record Hand-off
+views). A model figure may differ from the block's by 25 ps, and may be
+optimistic by 5 ps at most.
+
+======  =============  =============  ================  =================
+Corner  Setup (ps)     Hold (ps)      Late output (ps)  Early output (ps)
+======  =============  =============  ================  =================
+slow    0.0 to +0.8    -0.1 to +0.1   +8.1 to +21.7     -17.9 to +0.1
+typ     -0.1 to +1.8   -0.1 to +0.1   +0.2 to +3.2      -11.0 to +0.1
+fast    -0.1 to +1.8   -0.1 to +0.1   +0.3 to +0.9      -8.3 to +0.1
+======  =============  =============  ================  =================
+
+The differences are the model's figure less the block's, so a positive
+setup, hold or late output and a negative early output are pessimistic. The
+layout tool writes the clock-to-output arcs without the derates, which it
+keeps in the port checks. The views script therefore scales each output's
+early arc by 0.95 and its late arc by the late cell derate (1.113 at slow,
+1.05 otherwise). Nets are derated by 1.05 only, so the slow late arcs are up
+to 22 ps pessimistic.
+
+The shift models were not compared.
+
+What the block leaves to you
+----------------------------
+
+Sign-off judged the block with these checks left out or limited. You must
+cover them at the chip level.
+
+=============================  ============================================================
+Item                           State in the block
+=============================  ============================================================
+Metal fill and density         No metal fill. Rows are filled with filler cells only, and
+                               the density rules were not run.
+Extra rules of the kit         Not run (``[decks] extra_rules = false``), which includes
+                               the antenna deck's extra rules.
+SRAM macros                    Black boxes in DRC and LVS. Their insides are the kit's.
+Antennas across the edge       The abstract gives each pin's antenna data. Nets that run
+                               from your cells into the block are yours to check.
+Current density                Not judged. Only the static drop is.
+Capture and test patterns      Capture is not timed as a mode of its own, and no test
+                               patterns exist. Shift was simulated on every chain.
+=============================  ============================================================
+
+Later changes
+-------------
+
+A change to the routed block is made in the ECO stage (``make eco``). The
+stage (``flow/balvi_vtx/eco.tcl``) reads the routed database
+``5_route.odb``, applies the commands listed in
+``flow/balvi_vtx/eco_changes.tcl`` (or in the file that ``ECO_CHANGES``
+names), repairs what they break, routes the changes and writes
+``5_eco.odb``, from which ``make finish`` writes the final layout. Its report
+lists every resized, added and removed cell and every rerouted net.
+
+An ECO is signed off by a sign-off configuration of its own. It includes the
+same limits file and adds a ``[frozen]`` table, whose start is the released
+layout and which keeps at least the ports, the pins and the outline, so that
+the abstract and the pin table stay as they are. A metal-only change also
+keeps the base layers. ``make views`` then builds the views again, and you
+receive a new GDS, netlist, SPEF and timing models with an unchanged
+abstract.
