@@ -125,8 +125,9 @@ power-sources: $(BUILD_DIR)/2_floorplan.odb
 # Sign-off, with the project's own checks after it
 SIGNOFF_OUT ?= build/signoff/$(DESIGN)
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 signoff: all
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks
 
 early: $(BUILD_DIR)/3_place.odb
@@ -135,15 +136,27 @@ early: $(BUILD_DIR)/3_place.odb
 # Checks that the project writes for itself, on the latest layout
 project-checks: check-floorplan clock-report trunk-report sram-paths scan-sim reset-sim equiv
 
-# Continuous integration: function, the flow through detailed routing, and every check that
-# fails on a miss that signoff/pending does not list
+# Continuous integration: the function checks run beside the flow, then the layout's checks
 CI_OUT ?= build/ci
+CI_FUNCTION_JOBS ?= 6
+.PHONY: ci-function ci-layout
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j 4 --out $(CI_OUT)/function
+	@echo "ci: started at $$(date +%T)"
+	$(MAKE) -j 2 ci-function ci-layout
+	@echo "ci: ended at $$(date +%T)"
+
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_JOBS) --out $(CI_OUT)/function
+	@echo "ci: function checks ended at $$(date +%T)"
+
+ci-layout:
 	$(MAKE) finish
+	@echo "ci: layout ended at $$(date +%T)"
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
 	signoff run signoff/$(DESIGN).toml --only slack,routing,antenna,grid,macros -j $(SIGNOFF_JOBS) --out $(CI_OUT)/routed
+	@echo "ci: layout sign-off checks ended at $$(date +%T)"
 	$(MAKE) project-checks
+	@echo "ci: project checks ended at $$(date +%T)"
 
 clean:
 	rm -rf $(BUILD_DIR)
