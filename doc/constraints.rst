@@ -32,6 +32,7 @@ Variable                   Set by               Effect
 =========================  ===================  ===================================================
 ``SIGNOFF_MODE``           sign-off             ``func`` (the default) or ``shift``
 ``SDC_LEAVE_TEST_FREE``    synthesis, the flow  1 leaves ``scan_en`` and ``test_mode`` free in func
+``SDC_LEAVE_DRIVER_OUT``   the timing models    1 leaves out the driving cell of the inputs
 ``SIGNOFF_ROLE``,          sign-off, the flow   choose the derate (see Derates)
 ``SIGNOFF_CORNER``
 ``clock_tree_built``       the flow, sign-off   1 propagates the clocks and moves the port
