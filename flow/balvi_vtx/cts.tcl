@@ -16,6 +16,10 @@ clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer \
   -apply_ndr none
 set_propagated_clock [all_clocks]
 
+# Clock each macro ahead of its read registers
+source $flow_dir/../lib/sram_clock.tcl
+advance_sram_clocks $cts_cluster_size $sram_clock_rounds
+
 # Put the trunk, every clock net above the leaf buffers, on the wide rule. The walk passes
 # through the clock gates, so that the gated trees get the rule as well.
 foreach ndr_file [glob -nocomplain [file join $::env(KIT_DIR) *.tcl]] {
@@ -69,7 +73,6 @@ read_sdc [build_path 1_synth.sdc]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew > [report_path 4_cts.skew.rpt]
-source $flow_dir/../lib/sram_clock.tcl
 report_sram_clock [report_path 4_cts.sram_clock.rpt]
 
 # Repair timing with the tree

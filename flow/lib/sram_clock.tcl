@@ -104,3 +104,76 @@ proc report_sram_clock {file} {
   close $fp
   flow_log "SRAM clock: $late macro ports clocked later than their earliest read register, $unmatched without a clock or a clocked read register"
 }
+
+# Take the last buffers off each macro's clock. The tree builder balances a macro clock pin like a
+# register's, but the read data leaves the macro some 5.9 ns after its clock at the slow corner,
+# and its read registers sat up to a buffer's delay ahead of it. In each round, a buffer that
+# clocks only macros is removed and its macro pins move to the net that fed it, where the fanout
+# limit allows.
+proc advance_sram_clocks {max_fanout rounds} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    advance_sram_clocks_once $max_fanout $round
+  }
+}
+
+proc advance_sram_clocks_once {max_fanout round} {
+  set block [ord::get_db_block]
+  set buffers {}
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal] && [string match sg13g2_buf_* [master_name [$driver getInst]]]} {
+          set buffer [$driver getInst]
+          if {[lsearch -exact $buffers $buffer] < 0} {
+            lappend buffers $buffer
+          }
+        }
+      }
+    }
+  }
+
+  set advanced 0
+  foreach buffer $buffers {
+    set output_net ""
+    set input_net ""
+    foreach iterm [$buffer getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output_net [$iterm getNet]
+      } elseif {[$iterm isInputSignal]} {
+        set input_net [$iterm getNet]
+      }
+    }
+    set loads {}
+    set only_macros 1
+    foreach load [$output_net getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads $load
+        if {![is_macro [$load getInst]]} {
+          set only_macros 0
+        }
+      }
+    }
+    set fanout [expr {[llength [$input_net getITerms]] - 2 + [llength $loads]}]
+    if {!$only_macros || $fanout > $max_fanout} {
+      flow_log "SRAM clock: [$buffer getName] stays, as [expr {$only_macros ? "$fanout loads would break the fanout limit" : "it clocks more than macros"}]"
+      continue
+    }
+    foreach load $loads {
+      $load disconnect
+      $load connect $input_net
+      incr advanced
+    }
+    set buffer_name [$buffer getName]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    flow_log "SRAM clock: [llength $loads] macro clock pins moved from $buffer_name to [$input_net getName]"
+  }
+  flow_log "SRAM clock: $advanced macro clock pins advanced by one buffer in round $round"
+}
