@@ -45,8 +45,11 @@ set track_pitch_x 0.48
 set track_pitch_y 0.42
 set vertical_signal_layers {Metal2 Metal4}
 # Share of each layer's tracks withheld from global routing. Metal2 withholds half, since at 0.65
-# it carried most of the overflow, and Metal3 35%, since at 0.5 it then carried the most.
-set route_adjustment {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+# it carried most of the overflow. Placement and the clock tree plan with 35% of Metal3 withheld,
+# since at 0.5 it then carried the most, and the router withholds 30%, at which both global
+# routes end without overflow where 35% left a track.
+set place_route_adjustment {Metal2 0.5 Metal3 0.35 Metal4 0.15 Metal5 0.15}
+set route_adjustment {Metal2 0.5 Metal3 0.30 Metal4 0.15 Metal5 0.15}
 
 # Regions
 # Each arm gains a strip of the southwest quarter, and arm and strip are split so that both

@@ -4,7 +4,7 @@ set ::env(STAGE_INPUT) 3_place
 source [file join [file dirname [info script]] setup.tcl]
 set block [ord::get_db_block]
 set_routing_layers -signal $min_route_layer-$max_route_layer -clock $trunk_layers
-foreach {layer adjustment} $route_adjustment {
+foreach {layer adjustment} $place_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 

@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/pins.tcl
 source $flow_dir/../lib/sram_registers.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer
-foreach {layer adjustment} $route_adjustment {
+foreach {layer adjustment} $place_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
