@@ -65,15 +65,22 @@ Clock insertion and skew
 inverters and clock gates, and collects every register clock pin and every
 macro clock pin on the way. For each of these sinks it takes the late rising
 arrival of its own clock. The insertion delay is that arrival (no source
-latency is set), and the skew is the latest less the earliest of the same
-arrivals. Both ends then carry the late derate, so the skew holds no
-early-late derate difference, unlike ``report_clock_latency``.
+latency is set). Both ends of the skew then carry the late derate, so the
+skew holds no early-late derate difference, unlike ``report_clock_latency``.
+
+The skew is the latest less the earliest arrival among the registers of a
+clock. The macros are left out of it because the clock tree stage moves each
+macro's clock ahead of its read registers on purpose: the read data leaves a
+macro some 5.9 ns after its clock at the slow corner, and the specification
+lets useful skew advance the macro clock. Each macro read clock must instead
+arrive no later than the earliest register behind its read data.
 
 =========================================================  ==============
 Item                                                       Limit
 =========================================================  ==============
 ``clk`` insertion delay, every sink                        3.0 ns at most
-Skew of each clock                                         0.6 ns at most
+Skew among the registers of each clock                     0.6 ns at most
+Lead of each macro read clock over its read registers      0 ns at least
 Sinks without an arrival of their clock                    none
 Register or macro clock pins reached from no clock port    none
 =========================================================  ==============
@@ -83,11 +90,16 @@ Register or macro clock pins reached from no clock port    none
 pins are held by tie cells, so they are listed and not counted.
 
 The report gives the minimum, maximum and mean insertion and the skew of each
-clock, the five earliest and latest sinks, and the arrival at every macro
-clock pin. Falling edges, early arrivals (hold skew), clock reconvergence
-pessimism and the fast corner are not checked. A constant set by case
-analysis on a sink pin itself leaves the arrival at that pin, so the pin
-still counts as clocked.
+clock, the five earliest and latest sinks, the arrival at every macro clock
+pin, and each macro read clock beside its earliest read register. Falling
+edges, early arrivals (hold skew), clock reconvergence pessimism and the fast
+corner are not checked. A constant set by case analysis on a sink pin itself
+leaves the arrival at that pin, so the pin still counts as clocked.
+
+The check fails on a layout whose event-buffer read clocks arrive after their
+read registers (a trial of the closure run, before the macro clocks were
+moved: ``u_evbuf.g_macro[0]`` 0.097 ns and ``u_evbuf.g_macro[1]`` 0.033 ns
+late), and on the closure layout with ``CLOCK_SKEW_MAX=0.3`` (skew 0.334 ns).
 
 Clock trunk
 -----------

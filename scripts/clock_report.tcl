@@ -127,7 +127,8 @@ set out [open $report_file w]
 puts $out "Clock insertion delay and skew"
 puts $out "stage $stage ($database)"
 puts $out "corner $signoff_corner with the SDC's derates, propagated clocks, parasitics $parasitics"
-puts $out "limits: clk insertion at most $insertion_max ns, skew at most $skew_max ns on each clock"
+puts $out "limits: clk insertion at most $insertion_max ns on every sink, skew at most $skew_max ns among each clock's registers,"
+puts $out "        every macro read clock no later than its earliest read register"
 puts $out ""
 puts $out [format "%-6s %7s %9s %6s %8s %8s %8s %8s  %s" clock sinks registers macros min_ns max_ns mean_ns skew_ns result]
 
@@ -196,17 +197,24 @@ foreach clock {clk hclk} {
     set result FAIL
     lappend failures "$clock has no sink with an arrival"
   } else {
-    set low [lindex $arrivals 0 0]
-    set high [lindex $arrivals end 0]
+    # Skew and mean over the registers, because the macros are clocked ahead of their read
+    # registers on purpose
+    set register_arrivals [lsearch -all -inline -exact -index 1 $arrivals register]
+    if {[llength $register_arrivals] == 0} {
+      set register_arrivals $arrivals
+    }
+    set low [lindex $register_arrivals 0 0]
+    set high [lindex $register_arrivals end 0]
     set sum 0.0
-    foreach item $arrivals {
+    foreach item $register_arrivals {
       set sum [expr {$sum + [lindex $item 0]}]
     }
-    set mean [expr {$sum / [llength $arrivals]}]
+    set mean [expr {$sum / [llength $register_arrivals]}]
     set skew [expr {$high - $low}]
-    if {$clock eq "clk" && $high > $insertion_max} {
+    set latest [lindex $arrivals end 0]
+    if {$clock eq "clk" && $latest > $insertion_max} {
       set result FAIL
-      lappend failures [format "%s insertion %.3f ns over %.3f ns" $clock $high $insertion_max]
+      lappend failures [format "%s insertion %.3f ns over %.3f ns" $clock $latest $insertion_max]
     }
     if {$skew > $skew_max} {
       set result FAIL
@@ -242,6 +250,48 @@ foreach clock {clk hclk} {
   foreach pin_name $others {
     lappend details "  clock reaches a pin that is neither a clock pin nor a buffer: [string map {\\ {}} $pin_name]"
   }
+}
+
+# Check that every macro read clock leads its earliest read register
+source [file join $script_dir .. flow lib sram_clock.tcl]
+lappend details "" "macro read clocks against their earliest read register (ns)"
+set leads 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  foreach port {A B} {
+    set clock_pin [$inst findITerm ${port}_CLK]
+    set read_pins [sram_read_pins $inst $port]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [llength $read_pins] == 0} {
+      continue
+    }
+    set pin_name "[$inst getName]/${port}_CLK"
+    set macro_latency [sram_pin_arrival $pin_name]
+    set register_latency ""
+    foreach read_pin $read_pins {
+      foreach reader [sram_read_registers $read_pin] {
+        set latency [sram_pin_arrival [$reader getName]/CLK]
+        if {$latency ne "" && ($register_latency eq "" || $latency < $register_latency)} {
+          set register_latency $latency
+        }
+      }
+    }
+    if {$macro_latency eq "" || $register_latency eq ""} {
+      lappend failures "[string map {\\ {}} $pin_name] has no clock arrival or no clocked read register"
+      continue
+    }
+    set lead [expr {$register_latency - $macro_latency}]
+    incr leads
+    lappend details [format "  %8.3f %8.3f  lead %6.3f  %s" $macro_latency $register_latency $lead [string map {\\ {}} $pin_name]]
+    if {$lead < 0.0} {
+      lappend failures [format "%s arrives %.3f ns after its earliest read register" [string map {\\ {}} $pin_name] [expr {-$lead}]]
+    }
+  }
+}
+puts "\[clock\] $leads macro read clocks compared with their read registers"
+if {$leads == 0} {
+  lappend failures "no macro read clock was compared with its read registers"
 }
 
 # Check that every register and macro clock pin hangs on a clock
