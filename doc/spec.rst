@@ -489,7 +489,8 @@ for their scan twins (0.375 mm2 more) and gives each tied pin a tie cell of
 its own (0.138 mm2), so the floorplan's netlist fills 68.8% of the L with the
 scan flip-flops counted and 71.3% with the tie cells too. The clock tree and
 the repairs add the rest, and the placed design fills the figure that the
-floorplan check reports (73.4% on the first full pass).
+floorplan check reports: 73.4% on the first full pass and 73.3% on the
+closure run (run records First full pass and Closure).
 
 =====================  ==========================
 Item                   Size
@@ -545,3 +546,12 @@ supply pins. Metal5 straps run only over the SRAMs, where they cross the
 macros' Metal4 supply pins, because Metal5 straps in the core would run
 parallel to the Metal1 rails and join them nowhere. TopMetal2 is left to the
 chip.
+
+Each SRAM's read data goes straight into a register at the macro's pins, and
+the macro gives its read data about 5.9 ns after its clock at the derated
+slow corner. The clock tree stage therefore clocks every macro ahead of its
+read registers: after the tree is built, each buffer that clocks only macros
+is taken out and its macro pins move to the net that fed it, twice over,
+within the fanout limit of 8. On the closure run the macros lead their
+earliest read registers by 0.27 to 0.46 ns (run record Closure). The clock
+skew limit of 0.6 ns applies among the registers.
