@@ -12,10 +12,12 @@ foreach {layer adjustment} $route_adjustment {
 }
 set before [eco_snapshot]
 
-# Apply the listed changes, if any
+# Apply the listed changes, if any, and route them
 set eco_changes [expr {[info exists ::env(ECO_CHANGES)] ? $::env(ECO_CHANGES) : "$flow_dir/eco_changes.tcl"}]
 flow_log "changes from $eco_changes"
+global_route -start_incremental
 source $eco_changes
+eco_route_changes $before
 
 # Move trunk cells that the router reaches by long jogs
 trunk_access_eco

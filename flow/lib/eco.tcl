@@ -112,3 +112,49 @@ proc eco_check {stage} {
   flow_log "$stage: $misses slew, capacitance and fanout misses"
   return $misses
 }
+
+# Place and route what the listed changes added or rewired, with every other cell locked
+proc eco_route_changes {before} {
+  set block [ord::get_db_block]
+  lassign $before cells_before
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [master_name $inst]} {
+      lappend touched $inst
+    }
+  }
+  if {[llength $touched] == 0} {
+    global_route -end_incremental
+    flow_log "ECO changes: none listed"
+    return
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $touched} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set nets {}
+  foreach inst $touched {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && $net ni $nets} {
+        lappend nets $net
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_route_layer \
+    -output_drc [report_path 5_eco.changes.drc.rpt] -droute_end_iter 64
+  flow_log "ECO changes: [llength $touched] cells placed and [llength $nets] nets routed"
+}
