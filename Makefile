@@ -136,10 +136,12 @@ early: $(BUILD_DIR)/3_place.odb
 # Checks that the project writes for itself, on the latest layout
 project-checks: check-floorplan clock-report trunk-report sram-paths scan-sim reset-sim equiv
 
-# Continuous integration: the function checks run beside the flow, then the layout's checks
+# Continuous integration: the function checks run beside the flow, then the layout's sign-off
+# checks beside the project's own
 CI_OUT ?= build/ci
 CI_FUNCTION_JOBS ?= 6
-.PHONY: ci-function ci-layout
+CI_ROUTED_CHECKS ?= slack,routing,antenna,grid,macros
+.PHONY: ci-function ci-layout ci-checks ci-early ci-routed
 ci:
 	@echo "ci: started at $$(date +%T)"
 	$(MAKE) -j 2 ci-function ci-layout
@@ -152,11 +154,17 @@ ci-function:
 ci-layout:
 	$(MAKE) finish
 	@echo "ci: layout ended at $$(date +%T)"
-	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/early
-	signoff run signoff/$(DESIGN).toml --only slack,routing,antenna,grid,macros -j $(SIGNOFF_JOBS) --out $(CI_OUT)/routed
-	@echo "ci: layout sign-off checks ended at $$(date +%T)"
-	$(MAKE) project-checks
-	@echo "ci: project checks ended at $$(date +%T)"
+	$(MAKE) -j 3 ci-checks
+
+ci-checks: ci-early ci-routed project-checks
+
+ci-early:
+	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j 2 --out $(CI_OUT)/early
+	@echo "ci: early sign-off ended at $$(date +%T)"
+
+ci-routed:
+	signoff run signoff/$(DESIGN).toml --only $(CI_ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out $(CI_OUT)/routed
+	@echo "ci: routed sign-off checks ended at $$(date +%T)"
 
 clean:
 	rm -rf $(BUILD_DIR)
