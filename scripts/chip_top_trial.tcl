@@ -149,6 +149,17 @@ set pins [list \
   cross_south0 Metal2 $cross_x 0]
 foreach {name layer x y} $pins {
   set size [expr {$layer eq "Metal3" ? {0.72 0.20} : {0.20 0.72}}]
+  # Move the centre 0.36 um in from its edge, so that the pin lies inside the die
+  if {$x == 0} {
+    set x 0.36
+  } elseif {$x == $die_width} {
+    set x [expr {$die_width - 0.36}]
+  }
+  if {$y == 0} {
+    set y 0.36
+  } elseif {$y == $die_height} {
+    set y [expr {$die_height - 0.36}]
+  }
   place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
 }
 
