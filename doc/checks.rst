@@ -184,8 +184,10 @@ pieces and are not held to the rule's spacing.
 On the final layout of the first full pass (commit 8d25efc, run record Clock
 trunk check) the check fails 52 of the 1,050 trunk nets, all on pin access,
 with pieces on Metal1 to Metal3 that reach up to 2.40 um past their pins.
-Every net is on the rule at 0.40 um on Metal4 and Metal5, the least spacing
-is 0.420 um, and the worst slew is 0.354 ns.
+The ECO stage now moves the cell behind each such pin to a spot whose Metal4
+landing is clear, and on the closure layout (commit 33deac7, run record
+Closure) every one of the 1,068 trunk nets passes: longest pin-access piece
+0.91 um, least spacing 0.420 um, worst trunk slew 0.305 ns.
 
 Before routing, only the rule and the slew are checked. With no SPEF beside
 the database, the check extracts the routed wires, writes them to
@@ -268,22 +270,30 @@ from before a change of that LEF in ``config.tcl`` fails to load.
 Results
 -------
 
-The figures below come from the final layout of the first full pass (commit
-8d25efc, run record First full pass), with the flow's own SPEF.
+The figures below come from the final layout of the closure run (commit
+33deac7, run record Closure), with the flow's own SPEF.
 
 =================  ================================================================
 Check              Result
 =================  ================================================================
-Clock              Passes. ``clk`` reaches 25,598 registers and 16 macro clock
-                   pins at 1.771 to 2.248 ns (mean 1.923, skew 0.476 ns).
-                   ``hclk`` reaches 237 registers at 0.783 to 0.818 ns (skew
-                   0.035 ns). The 16 BIST clock pins are tied off.
-Trunk              Passes. 1,050 ``clk`` and ``hclk`` trunk nets are on the rule
-                   and routed on Metal4 and Metal5 at 0.40 um, worst clock slew
-                   0.354 ns
-SRAM read paths    Passes, 398 paths, worst slack +0.036 ns
-                   (``u_evbuf.g_macro[3]``)
+Clock              Passes. ``clk`` reaches 25,598 registers at 1.978 to 2.312 ns
+                   (mean 2.146, skew 0.334 ns) and 16 macro clock pins, whose
+                   read clocks lead their earliest read registers by 0.273 to
+                   0.459 ns. ``hclk`` reaches 237 registers at 0.640 to
+                   0.676 ns (skew 0.036 ns). The 16 BIST clock pins are tied
+                   off.
+Trunk              Passes. 1,068 ``clk`` and ``hclk`` trunk nets are on the rule
+                   and routed on Metal4 and Metal5 at 0.40 um, longest
+                   pin-access piece 0.91 um, least spacing 0.420 um, worst
+                   clock slew 0.305 ns
+SRAM read paths    Passes, 398 paths, worst slack +0.37 ns
 =================  ================================================================
+
+The clock check times the flow's own extraction. On the views' slow SPEF,
+which is extracted as sign-off extracts, the same check gives the ``clk``
+registers 1.973 to 2.682 ns, a skew of 0.709 ns, and fails the 0.6 ns limit
+(run record Closure). Sign-off's extractor reads the wide trunk wires at
+about three times the flow's resistance.
 
 Earlier layouts failed the trunk check twice. The clock tree stage once
 stopped its walk at the 26 clock gates and left 318 trunk nets without the

@@ -9,27 +9,27 @@ L-shaped. It has one supply, ``VDD`` at 1.2 V with ``VSS``, two clocks,
 Metal1 to Metal5. TopMetal2 is free over the whole block.
 
 You place it, feed its grid, balance your clocks to it and time it at the
-chip level from the views below. Every figure here comes from the layout of
-the first full pass (commit 8d25efc, run record First full pass), and the
-views and model figures from the views run on that layout (run record
-Hand-off views), unless a row names another run.
+chip level from the views below. Layout figures come from the closure run
+(commit 33deac7, run record Closure). View and model figures come from the
+views run on the closure layout (run record Views). A row that names another
+run is the exception.
 
 Views
 -----
 
-``make views`` builds the views from the final layout into
-``build/balvi_vtx/views``. They are never committed. Each timing model is
-written in a session of its own, with only its corner's Liberty and SPEF
-loaded.
+``make views`` builds the views from the final layout into the ``views``
+folder of the build directory (``build/balvi_vtx/views`` by default). They
+are never committed. Each timing model is written in a session of its own,
+with only its corner's Liberty and SPEF loaded.
 
 ==============================  =========================================  ======  ===========================
 File                            Contents                                   Corner  Parasitics
 ==============================  =========================================  ======  ===========================
 ``balvi_vtx.gds``               Layout, merged with the cells and SRAMs    all     none
 ``balvi_vtx.v``                 Final netlist, flat, with scan             all     none
-``balvi_vtx_slow.spef``         Extracted parasitics                       slow    nominal x 1.11 (R and C)
+``balvi_vtx_slow.spef``         Extracted parasitics                       slow    C x 1.12, nominal R
 ``balvi_vtx_typ.spef``          Extracted parasitics                       typ     nominal
-``balvi_vtx_fast.spef``         Extracted parasitics                       fast    nominal x 0.89 (R and C)
+``balvi_vtx_fast.spef``         Extracted parasitics                       fast    C x 0.88, nominal R
 ``balvi_vtx_func_slow.lib``     Timing model, func mode                    slow    ``balvi_vtx_slow.spef``
 ``balvi_vtx_func_typ.lib``      Timing model, func mode                    typ     ``balvi_vtx_typ.spef``
 ``balvi_vtx_func_fast.lib``     Timing model, func mode                    fast    ``balvi_vtx_fast.spef``
@@ -37,17 +37,17 @@ File                            Contents                                   Corne
 ``balvi_vtx.lef``               Abstract                                   all     none
 ``balvi_vtx_func.sdc``          Clocks and port budgets, func mode         slow    none
 ``balvi_vtx_shift.sdc``         Clocks and port budgets, shift mode        slow    none
-``balvi_vtx.trunk.rpt``         Clock trunk report of the released layout  slow    the flow's SPEF
+``balvi_vtx.trunk.rpt``         Clock trunk report of the final layout     slow    the flow's SPEF
 ==============================  =========================================  ======  ===========================
 
-The GDS and the netlist are the final layout's own, as the first full pass
+The GDS and the netlist are the final layout's own, as the finish stage
 wrote them. The views run wrote all the others. The three SPEF files come
 from one extraction of the final DEF with the platform's rules
-(``IHP_rcx_patterns.rules``) and the kit's via resistance.
-Resistance and capacitance are then scaled by 1.11 for the slow corner and
-by 0.89 for the fast one, with the extractor's ``adjust_rc`` command, as the
-sign-off extraction places its maximum and minimum about 11% from nominal.
-The corners use the kit's Liberty at slow_1p08V_125C, typ_1p20V_25C and
+(``IHP_rcx_patterns.rules``) and the kit's via resistance. The extractor's
+``adjust_rc`` command then scales the capacitance, coupling included, by 1.12
+for the slow corner and by 0.88 for the fast one, and leaves the resistance
+at nominal, as sign-off places its maximum and minimum RC. The corners use
+the kit's Liberty at slow_1p08V_125C, typ_1p20V_25C and
 fast_1p32V_m40C (the SRAMs at fast_1p32V_m55C), and the derates of the
 constraints at that corner, so the slow model carries the long-life grade
 (late cell derate 1.113).
@@ -84,12 +84,16 @@ Pins
 
 Signal pins lie on the west edge (track input) and on the south edge (all
 others). The north and east edges and the notch edges carry no pins. South
-pins are 0.20 x 0.72 um on Metal2 or Metal4, west pins 0.72 x 0.20 um on
-Metal3. ``clk`` is the exception: its pin is 0.30 x 0.60 um and centred on
-the south edge, so its lower half (0.3 um) lies outside the box. Within a
-vector the bits do not follow their index along the edge, and the two layers
-share the same positions, so the table gives the range of each vector and its
-least pitch on one layer. The abstract gives every bit's place.
+pins are 0.20 x 0.72 um on Metal2 or Metal4 and west pins 0.72 x 0.20 um on
+Metal3, each with one side on the edge. The ``clk`` pin is placed by hand. It
+is 0.30 x 0.60 um on Metal2 and runs from the south edge to 0.60 um above it,
+so it lies wholly inside the box. Within a vector the bits do not follow their
+index along the edge, and the two layers share the same positions, so the
+table gives the range of each vector and its least pitch on one layer. The
+abstract gives every bit's place. The pins of the inputs that the block does
+not read (see Timing models) stay where pin placement put them, some about
+135 um west of the AHB-Lite group, so ``ahb_hprot`` shows a pitch of
+207.36 um.
 
 Positions are the pin centres in um from the block's origin, along the edge
 (x on the south edge, y on the west edge).
@@ -100,44 +104,45 @@ Positions are the pin centres in um from the block's origin, along the edge
 Port                    Dir  Edge   Layer           Position (um)       Least pitch (um)
 ======================  ===  =====  ==============  ==================  ================
 *Track input*
-``trk_valid``           in   West   Metal3          449.82
-``trk_sop``             in   West   Metal3          448.98
-``trk_eop``             in   West   Metal3          442.26
+``trk_valid``           in   West   Metal3          651.42
+``trk_sop``             in   West   Metal3          649.74
+``trk_eop``             in   West   Metal3          662.34
 ``trk_data[127:0]``     in   West   Metal3          31.50 to 792.54     0.84
-``trk_ready``           out  West   Metal3          450.66
+``trk_ready``           out  West   Metal3          653.94
 *Candidates*
-``cand_ready``          in   South  Metal2          1111.20
-``cand_valid``          out  South  Metal2          1196.64
+``cand_ready``          in   South  Metal2          1110.24
+``cand_valid``          out  South  Metal4          1107.36
 ``cand_last``           out  South  Metal2          1107.36
-``cand_data[63:0]``     out  South  Metal2, Metal4  1191.84 to 1644.96  0.96
+``cand_data[63:0]``     out  South  Metal2, Metal4  1180.32 to 1484.64  0.96
 *AHB-Lite*
-``hclk``                in   South  Metal4          673.44
-``hresetn``             in   South  Metal2          662.88
-``ahb_hsel``            in   South  Metal2          690.72
-``ahb_haddr[15:0]``     in   South  Metal2, Metal4  694.56 to 708.00    0.96
+``hclk``                in   South  Metal4          692.64
+``hresetn``             in   South  Metal2          688.80
+``ahb_hsel``            in   South  Metal4          690.72
+``ahb_haddr[15:0]``     in   South  Metal2, Metal4  660.00 to 713.76    0.96
 ``ahb_htrans[1:0]``     in   South  Metal2, Metal4  689.76 to 732.96
-``ahb_hwrite``          in   South  Metal2          692.64
-``ahb_hsize[2:0]``      in   South  Metal2, Metal4  696.48 to 700.32    3.84
+``ahb_hwrite``          in   South  Metal2          697.44
+``ahb_hsize[2:0]``      in   South  Metal4          660.00 to 691.68    0.96
 ``ahb_hburst[2:0]``     in   South  Metal2, Metal4  523.68 to 524.64    0.96
-``ahb_hprot[3:0]``      in   South  Metal2, Metal4  524.64 to 732.96    0.96
-``ahb_hwdata[31:0]``    in   South  Metal2, Metal4  667.68 to 723.36    0.96
-``ahb_hready``          in   South  Metal4          693.60
-``ahb_hreadyout``       out  South  Metal2          693.60
-``ahb_hresp``           out  South  Metal2          695.52
-``ahb_hrdata[31:0]``    out  South  Metal2, Metal4  641.76 to 684.96    0.96
+``ahb_hprot[3:0]``      in   South  Metal2, Metal4  524.64 to 732.96    207.36
+``ahb_hwdata[31:0]``    in   South  Metal2, Metal4  681.12 to 732.00    0.96
+``ahb_hready``          in   South  Metal2          700.32
+``ahb_hreadyout``       out  South  Metal4          685.92
+``ahb_hresp``           out  South  Metal2          705.12
+``ahb_hrdata[31:0]``    out  South  Metal2, Metal4  664.80 to 720.48    0.96
 *Core clock and reset*
 ``clk``                 in   South  Metal2          1087.20
-``rst_n``               in   South  Metal4          1107.36
+``rst_n``               in   South  Metal4          1110.24
 *Test*
-``test_mode``           in   South  Metal2          1110.24
-``scan_en``             in   South  Metal2          1449.12
+``test_mode``           in   South  Metal2          1117.92
+``scan_en``             in   South  Metal2          1441.44
 ``scan_in[31:0]``       in   South  Metal2, Metal4  1108.32 to 1652.64  0.96
-``scan_out[31:0]``      out  South  Metal2, Metal4  1545.12 to 1638.24  0.96
+``scan_out[31:0]``      out  South  Metal2          1534.56 to 1634.40  1.92
 ======================  ===  =====  ==============  ==================  ================
 
 .. End of the generated pin table
 
-The table is written from the final DEF by::
+The table is written from the final DEF by the command below. This one was
+written from the closure layout (run record Views)::
 
    python3 scripts/pin_table.py build/balvi_vtx/6_final.def doc/integration.rst
 
@@ -164,39 +169,53 @@ your grid, from the pads to the feed points.
 =====================  ===============  ===================================================
 Drop                   Budget           Measured
 =====================  ===============  ===================================================
-Block, ``VDD`` and     1.0% (12 mV)     0.57% (6.8 mV), whole sign-off of commit 8d25efc
-``VSS``                                 (run record First full pass)
+Block, ``VDD`` and     1.0% (12 mV)     0.57% (6.9 mV), whole sign-off of the closure run
+``VSS``                                 (commit 33deac7, run record Closure)
 Chip grid to the       2.0% (24 mV)     yours
 feed points
 =====================  ===============  ===================================================
-
-The block's figure is given here alone, and the closure run will update it.
 
 Clocks and resets
 -----------------
 
 The clock trees of ``clk`` and ``hclk`` start at the block's pins. For your
-clock balancing, the table gives the late arrival at the block's registers,
-derated, from an ideal edge at the pin and without a driver (run record
-Hand-off views).
+clock balancing, the table gives the late arrival at the block's register and
+macro clock pins, derated, from an ideal edge at the pin and without a driver
+(run record Views).
 
 ======  =========  ==================  ===========  =====================
 Clock   Corner     Insertion (ns)      Mean (ns)    Clock pins
 ======  =========  ==================  ===========  =====================
-clk     slow       1.800 to 2.361      1.966        25,614
-clk     typ        1.086 to 1.476      1.198
-clk     fast       0.719 to 1.010      0.804
-hclk    slow       0.584 to 0.635      0.618        237
-hclk    typ        0.362 to 0.408      0.392
-hclk    fast       0.248 to 0.287      0.273
+clk     slow       1.647 to 2.682      2.147        25,614
+clk     typ        0.979 to 1.806      1.300        25,614
+clk     fast       0.641 to 1.332      0.878        25,614
+hclk    slow       0.492 to 0.524      0.505        237
+hclk    typ        0.300 to 0.325      0.311        237
+hclk    fast       0.208 to 0.228      0.217        237
 ======  =========  ==================  ===========  =====================
 
-The count includes the 16 clock pins of the SRAM macros. The timing models
-carry the trees as clock tree paths, so your timer adds their delay only with
-propagated clocks. Those paths leave the derates out (for ``clk`` at slow,
-1.60 ns early and 2.15 ns late from an ideal edge), and the port checks and
-output arcs are built against them, so the models time the ports correctly.
-Balance your clocks to the derated insertion in the table.
+The ``clk`` count includes the 16 clock pins of the SRAM macros. The clock
+tree stage clocks each macro ahead of its read registers, so the earliest
+``clk`` sinks are macro pins, and the registers start later (1.973 ns at
+slow, 1.184 ns at typ and 0.774 ns at fast). The mean hardly moves with the
+macros.
+
+These arrivals are taken on the views' SPEF, which is extracted as sign-off
+extracts (the same extractor, rules and via resistance). It gives the wide
+trunk wires about three times the resistance of the flow's own extraction,
+so the arrivals spread further than in the flow's clock report, which gives
+the registers 1.978 to 2.312 ns at slow (run record Closure). On the views'
+SPEF the registers spread over 0.709 ns at slow, over the block's 0.6 ns
+skew target, which is open. Sign-off's own figure for the mean arrival at
+the port registers is 2.035 ns at slow, 1.258 ns at typical and 0.844 ns at
+fast for ``clk``, and 0.622, 0.380 and 0.250 ns for ``hclk``.
+
+The timing models carry the trees as clock tree paths, so your timer adds
+their delay only with propagated clocks. Those paths leave the derates out
+(for ``clk`` at slow, 1.47 ns to the earliest sink and 2.46 ns to the latest
+from an ideal edge), and the port checks and output arcs are built against
+them, so the models time the ports correctly. Balance your clocks to the
+derated insertion in the table.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -272,16 +291,16 @@ them: ``trk_data[127:112]``, ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``.
 
 Each func model was compared with the block's own timing at its corner, on
-the same SPEF, port by port (``make views-compare``, run record Hand-off
-views). A model figure may differ from the block's by 25 ps, and may be
-optimistic by 5 ps at most.
+the same SPEF, port by port (``make views-compare``, run record Views). A
+model figure may differ from the block's by 25 ps, and may be optimistic by
+5 ps at most. Every corner passed, on 172 timed inputs and 101 outputs.
 
 ======  =============  =============  ================  =================
 Corner  Setup (ps)     Hold (ps)      Late output (ps)  Early output (ps)
 ======  =============  =============  ================  =================
-slow    0.0 to +0.8    -0.1 to +0.1   +8.1 to +21.7     -17.9 to +0.1
-typ     -0.1 to +1.8   -0.1 to +0.1   +0.2 to +3.2      -11.0 to +0.1
-fast    -0.1 to +1.8   -0.1 to +0.1   +0.3 to +0.9      -8.3 to +0.1
+slow    -0.1 to +1.6   -0.1 to +0.1   +4.7 to +14.6     -15.2 to +0.1
+typ     -0.1 to +1.8   0.0 to +0.1    +0.3 to +2.7      -8.9 to 0.0
+fast    -0.1 to +2.0   -0.1 to +0.1   +0.2 to +1.9      -8.3 to +0.1
 ======  =============  =============  ================  =================
 
 The differences are the model's figure less the block's, so a positive
@@ -290,7 +309,7 @@ layout tool writes the clock-to-output arcs without the derates, which it
 keeps in the port checks. The views script therefore scales each output's
 early arc by 0.95 and its late arc by the late cell derate (1.113 at slow,
 1.05 otherwise). Nets are derated by 1.05 only, so the slow late arcs are up
-to 22 ps pessimistic.
+to 15 ps pessimistic.
 
 The shift models were not compared.
 
@@ -320,16 +339,21 @@ Later changes
 
 A change to the routed block is made in the ECO stage (``make eco``). The
 stage (``flow/balvi_vtx/eco.tcl``) reads the routed database
-``5_route.odb``, applies the commands listed in
-``flow/balvi_vtx/eco_changes.tcl`` (or in the file that ``ECO_CHANGES``
-names), repairs what they break, routes the changes and writes
+``5_route.odb`` and applies the commands listed in
+``flow/balvi_vtx/eco_changes.tcl``, or in the file that ``ECO_CHANGES``
+names. It then moves the clock trunk cells that the router reaches by long
+jogs, repairs what misses timing, routes the changes and writes
 ``5_eco.odb``, from which ``make finish`` writes the final layout. Its report
-lists every resized, added and removed cell and every rerouted net.
+lists every resized, added and removed cell and every rerouted net. The
+closure layout went through this stage with an empty list of commands.
 
-An ECO is signed off by a sign-off configuration of its own. It includes the
-same limits file and adds a ``[frozen]`` table, whose start is the released
-layout and which keeps at least the ports, the pins and the outline, so that
-the abstract and the pin table stay as they are. A metal-only change also
-keeps the base layers. ``make views`` then builds the views again, and you
-receive a new GDS, netlist, SPEF and timing models with an unchanged
-abstract.
+An ECO on the released block is signed off with ``signoff/balvi_vtx_eco.toml``
+(``balvi_vtx-eco``). It includes the block's own configuration, so the limits
+are the same, and adds a ``[frozen]`` table. Its start is the released layout,
+``build/release/6_final.def``, and it keeps the ports, the pin shapes, the pin
+order, the outline and the logic. The abstract and the pin table therefore
+stay as they are. With the logic kept, cells may be resized, buffered, cloned
+and moved and nets rerouted, but the function and the register names must
+stay, so a functional change cannot pass this configuration. ``make views``
+then builds the views again, and you receive a new GDS, netlist, SPEF and
+timing models with an unchanged abstract.

@@ -86,22 +86,29 @@ Trunk nets first               52            8             2.40 um
 
 The 49 nets that still fail off track are among the 52 of the layout as
 built, and routing the trunk first gave the same 52 nets with the same
-reaches, so neither change is proposed. No flow change that clears these
-jogs has been found, and the layout does not pass the check.
+reaches, so neither change is proposed for the router.
+
+The cause is removed in the ECO stage instead: it moves the cell behind each
+such pin by whole sites to a spot whose Metal4 landing is clear of other
+trunk and supply wire by the rule's spacing, and routes its nets again (run
+record Closure). On the closure layout 43 trunk nets had pieces over
+0.96 um after routing; one round moved 45 cells, and the check then passes
+all 1,068 trunk nets, with the longest pin-access piece at 0.91 um, the least
+spacing at 0.420 um and the worst trunk slew at 0.305 ns.
 
 Bad copies
 ----------
 
 The check must fail each copy for its own fault.
 
-=========  =====================================================  ==================
-Copy       Summary line                                           Outcome
-=========  =====================================================  ==================
-unruled    1050 trunk nets, 53 failing (rule 1, layers 0, pin        fails on rule, as
-           access 53, spacing 0, slew 0)                          it must
-crowded    1050 trunk nets, 53 failing (rule 0, layers 0, pin        fails on spacing,
-           access 52, spacing 1, slew 0)                          as it must
-=========  =====================================================  ==================
+=======  ==================================================  ====================
+Copy     Summary line                                        Outcome
+=======  ==================================================  ====================
+unruled  1050 trunk nets, 53 failing (rule 1, layers 0, pin  fails on rule, as it
+         access 53, spacing 0, slew 0)                       must
+crowded  1050 trunk nets, 53 failing (rule 0, layers 0, pin  fails on spacing, as
+         access 52, spacing 1, slew 0)                       it must
+=======  ==================================================  ====================
 
 In the unruled copy ``clknet_3_1__f_hclk`` was routed again at 0.20 um on
 Metal4 and Metal5, so its whole wire also counts as pin access (235 um). In
