@@ -17,4 +17,57 @@ congestion            to 8d25efc  their logic, slivers closed, one tie cell a pi
 First full pass       8d25efc     Routed GDS, whole sign-off in both modes
                                   (open only on the ``hresetn`` budget), RTL
                                   freeze
+Clock trunk check     934b0f8     Pin-access allowance of 0.96 um from the
+                                  geometry, trunk spacing measured, bad copies
+Closure               33deac7     ECO stage, no global-route overflow, trunk pin
+                                  access, SRAM clocks ahead of their read
+                                  registers, hold pads; ``SIGNOFF PASS``,
+                                  release 1.0
+Views                 33deac7     Timing models, abstract and SDC of each corner
+                                  and mode, compared with the block's own timing
+Chip-top trial        33deac7     The abstract and a stand-in in the notch of a
+                                  small chip top
 ====================  ==========  ==================================================
+
+Run table
+---------
+
+Each run with a record, with the figures of its last stage. Setup and hold
+are at the derated slow corner and the fast corner, from sign-off where it
+ran and from the flow otherwise. Area is the placed standard-cell area
+without fill, from sign-off's ``cell_area_um2`` where it ran.
+
+=========================  ==========  ==============  =========  ========  =========  ========  =======  =========
+Run                        Commit      Stage reached   Setup WNS  TNS       Hold WNS   GR        DRC      Cell area
+                                                       (ns)       (ns)      (ns)       overflow           (mm2)
+=========================  ==========  ==============  =========  ========  =========  ========  =======  =========
+First synthesis            76e5a85     Synthesis       +0.14 (1)  0         not timed  n/a       n/a      2.520 (2)
+Placement, no repair       8700f84     Placement       -2.756     -145.5    -0.626     n/a       n/a      not kept
+Placement, repair before   8700f84     Placement       -0.605     -3.7      -0.643     n/a       n/a      not kept
+legalising
+Placement, repair before   8700f84     Placement       +0.243     0         -0.643     n/a       n/a      not kept
+and after
+Congestion A               db6535e     Global route    -0.422     not kept  not kept   1,432     2 to     not kept
+                                                                                                 13 (3)
+Congestion B               db6535e to  Global route    -0.875     not kept  not kept   1,742     n/a      not kept
+                           8d25efc
+Congestion C               same        Detailed route  +0.217     not kept  not kept   518       2 to     not kept
+                                                                                                 13 (3)
+Congestion D               same        Detailed route  +0.193     not kept  not kept   525       2 to     not kept
+                                                                                                 13 (3)
+Congestion E               same        Detailed route  not kept   not kept  not kept   199       6 to 9   not kept
+Congestion F               same        Detailed route  not kept   not kept  not kept   107 to    0 (4)    not kept
+                                                                                       289
+First full pass (G)        8d25efc     Sign-off        +0.062     0         +0.060     1         0        3.234
+Closure, ECO stage and     4a25f63     Sign-off        +0.103     0         +0.080     0         0        3.233
+blockages (``--release``)
+Closure, SRAM clocks and   9bd0054     Sign-off,       not kept   not kept  -0.002     0         not run  not kept
+Metal3 at 30%                          stopped at
+                                       ``slack``
+Closure, hold pads         33deac7     Sign-off        +0.281     0         +0.031     0         0        3.247
+(``--record``)
+=========================  ==========  ==============  =========  ========  =========  ========  =======  =========
+
+(1) The layout-aware estimate of synthesis. (2) Synthesized, before the scan
+swap. (3) Router markers of runs A, C and D together. (4) Once the
+east-facing event-buffer macros were mirrored and put on the track grid.
