@@ -9,14 +9,14 @@ proc hook_tracks {} {
   align_tracks
 }
 
-# Repair on extracted wires. Estimates had met hold into the SRAMs, whose hold time at the slow
-# corner (about 1 ns) grows with the sharper slews of the routed wires. The first pass only sizes
-# cells, and the second buffers what sizing left.
+# Repair on sign-off's parasitics, which the ECO stage has read. Sizing goes first, then buffers
+# for what sizing left, then hold. No cell moves but those that the repair adds or resizes, since
+# the stage routes only the nets of those cells again.
 proc hook_eco {} {
-  set extract [list -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules]
-  repair_routed_timing -skip_hold -setup_margin $::eco_setup_margin -extract_args $extract \
-    -repair_args {-skip_buffering -skip_gate_cloning}
-  repair_routed_timing -setup_margin $::eco_setup_margin -hold_margin $::hold_margin -extract_args $extract
+  repair_design
+  repair_timing -setup -setup_margin $::eco_setup_margin -sequence size
+  repair_timing -setup -setup_margin $::eco_setup_margin -skip_cell_moves -skip_placing_again -skip_gate_cloning
+  repair_timing -hold -hold_margin $::eco_hold_margin -skip_cell_moves -skip_placing_again
 }
 
 # Keep the clock trunk on its layers in detailed routing too, which otherwise strays from the
