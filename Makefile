@@ -21,7 +21,8 @@ include tools/sim_scan.mk
 include checks.mk
 include views.mk
 
-export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT PLATFORM_DIR LAYOUT_HOOKS ECO_CHANGES
+export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT PLATFORM_DIR LAYOUT_HOOKS ECO_CHANGES OPENROAD
+export EXTRACT_THREADS = $(LAYOUT_THREADS)
 export RTL_FILES := $(RTL_FILES)
 
 STAMPS := $(BUILD_DIR)/stamps
@@ -96,7 +97,7 @@ $(eval $(call stamp,route,$(BUILD_DIR)/4_cts.odb $(SETUP) $(FLOW_DIR)/route.tcl)
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.md5
 	$(call run_stage,5_route,route)
 
-$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(SETUP) $(FLOW_DIR)/eco.tcl $(ECO_CHANGES) scripts/trunk_lib.tcl))
+$(eval $(call stamp,eco,$(BUILD_DIR)/5_route.odb $(SETUP) $(FLOW_DIR)/eco.tcl $(ECO_CHANGES) scripts/trunk_lib.tcl scripts/extract_rc.tcl))
 $(BUILD_DIR)/5_eco.odb: $(STAMPS)/eco.md5
 	$(call run_stage,5_eco,eco)
 

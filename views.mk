@@ -23,8 +23,8 @@ endef
 views: $(BUILD_DIR)/6_final.gds
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: extracting the corners"
-	@VIEW_STEP=parasitics $(OPENROAD) -no_init -no_splash -exit -threads $(VIEW_THREADS) $(FLOW_DIR)/views.tcl \
-	  > $(LOGS)/views_parasitics.log 2>&1 || (tail -20 $(LOGS)/views_parasitics.log; exit 1)
+	@RC_DEF=$(BUILD_DIR)/6_final.def RC_PREFIX=$(VIEWS)/$(DESIGN) $(OPENROAD) -no_init -no_splash -exit -threads $(VIEW_THREADS) \
+	  scripts/extract_rc.tcl > $(LOGS)/views_parasitics.log 2>&1 || (tail -20 $(LOGS)/views_parasitics.log; exit 1)
 	@grep '^\[flow\]' $(LOGS)/views_parasitics.log
 	$(foreach mode,$(VIEW_MODES),$(call view_step,VIEW_STEP=sdc VIEW_MODE=$(mode),views_sdc_$(mode)))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_step,VIEW_MODE=$(mode) VIEW_CORNER=$(corner),views_$(mode)_$(corner))))

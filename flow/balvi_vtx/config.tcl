@@ -80,7 +80,14 @@ set setup_margin 0.0
 set place_setup_margin 0.1
 
 # ECO
+# Rounds of repair on sign-off's parasitics, each routed and extracted again, while setup misses
+# its margin or hold misses its target. On those parasitics hold needs less margin than on the
+# estimates: at 0.1 ns the first round put 3,573 hold buffers on 536 endpoints, where the worst
+# missed hold by 0.015 ns.
 set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_hold_target 0.02
+set eco_rounds 2
 # Trunk cells whose pins the router reaches by long jogs move at most this many sites along
 # their row and rows up or down, in up to this many rounds of moves and routing
 set trunk_access_sites 40

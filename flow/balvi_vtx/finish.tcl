@@ -15,10 +15,14 @@ write_stage 6_final
 write_verilog [build_path 6_final.v]
 write_sdc [build_path 6_final.sdc]
 
-# Final timing on extracted wires, read back from their SPEF
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-write_spef [build_path 6_final.spef]
-read_spef [build_path 6_final.spef]
+# Final timing on sign-off's parasitics. Fill cells add no wire, so the ECO stage's extraction
+# stands for the final layout.
+foreach corner {slow typ fast} {
+  file copy -force [build_path 5_eco_$corner.spef] [build_path 6_final_$corner.spef]
+}
+foreach corner $corners {
+  read_spef -corner $corner [build_path 6_final_$corner.spef]
+}
 report_timing_summary 6_final
 report_clock_skew > [report_path 6_final.skew.rpt]
 report_power -corner $signoff_corner > [report_path 6_final.power.rpt]

@@ -44,9 +44,11 @@ check_antennas -report_file [report_path 5_route.antenna_global.rpt]
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_route_layer \
   -output_drc [report_path 5_route.drc.rpt] -droute_end_iter 64 -verbose 1
 
-# Diodes for the nets whose detailed wires break the antenna rule, then route those again
+# Diodes for the nets whose detailed wires break the antenna rule, then route those again. The ECO
+# stage routes again the nets of any violation that the router leaves.
 repair_antennas -ratio_margin 10
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_route_layer \
   -output_drc [report_path 5_route.drc.rpt] -droute_end_iter 64 -verbose 1
 check_antennas -report_file [report_path 5_route.antenna.rpt]
+route_violations [report_path 5_route.drc.rpt]
 write_stage 5_route

@@ -7,8 +7,7 @@ set views_dir [build_path views]
 file mkdir $views_dir [file join $::env(BUILD_DIR) reports]
 set design $::env(DESIGN)
 
-# Share of the nominal capacitance at each corner, as sign-off scales the kit's nominal rules
-set rc_scale {slow 1.12 typ 1.00 fast 0.88}
+set view_corners {slow typ fast}
 
 # Read the kit's layers and cells
 read_lef $tech_lef
@@ -17,25 +16,11 @@ foreach lef $sram_lefs {
   read_lef $lef
 }
 
-# Parasitics step
-# The layout tool has no adjust_rc, so the corners are extracted here from the DEF, with the
-# kit's via resistance, once at nominal, and its capacitance scaled for each corner
-if {[info exists ::env(VIEW_STEP)] && $::env(VIEW_STEP) eq "parasitics"} {
-  read_def [build_path 6_final.def]
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  foreach {corner scale} $rc_scale {
-    adjust_rc -res_factor 1.0 -cc_factor $scale -gndc_factor $scale
-    write_spef [file join $views_dir ${design}_$corner.spef]
-    flow_log "wrote the $corner parasitics with $scale of the nominal capacitance"
-  }
-  exit 0
-}
-
 # Read this corner's Liberty alone, cells first
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
 set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : "func"}]
-if {![dict exists $rc_scale $view_corner]} {
-  flow_fail "VIEW_CORNER is '$view_corner', and the corners are [dict keys $rc_scale]"
+if {$view_corner ni $view_corners} {
+  flow_fail "VIEW_CORNER is '$view_corner', and the corners are $view_corners"
 }
 define_corners $view_corner
 set libs [lsort [glob -nocomplain [file join $::env(KIT_DIR) *_${view_corner}_*.lib]]]

@@ -59,3 +59,50 @@ proc report_timing_summary {stage} {
   flow_log "$stage hold WNS [format %.3f [sta::worst_slack -min]] ns"
   report_design_area
 }
+
+# Count the violations that the router lists in its report and the signal nets that have a load
+# but no wires, and note the report as the latest one
+proc route_violations {drc_report} {
+  if {![file exists $drc_report]} {
+    flow_fail "the router wrote no report $drc_report"
+  }
+  set channel [open $drc_report]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  set unrouted {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      lappend unrouted [$net getName]
+    }
+  }
+  set ::latest_drc_report $drc_report
+  flow_log "router: $violations violations in [file tail $drc_report], [llength $unrouted] nets without wires"
+  return [list $violations $unrouted]
+}
+
+# Stop unless the latest routing left no violation and every signal net with a load has wires.
+# CI relies on this in place of sign-off's own routing check, which it leaves to make signoff.
+proc require_clean_route {drc_report} {
+  lassign [route_violations $drc_report] violations unrouted
+  if {$violations > 0 || [llength $unrouted] > 0} {
+    flow_fail "routing is not clean: $violations violations, unrouted nets [lrange $unrouted 0 9]"
+  }
+}
+
+# Nets that the router's report names in its violations
+proc route_violation_nets {drc_report} {
+  set nets {}
+  if {[file exists $drc_report]} {
+    set channel [open $drc_report]
+    foreach {- name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
+      if {$name ni $nets} {
+        lappend nets $name
+      }
+    }
+    close $channel
+  }
+  return $nets
+}

@@ -93,13 +93,28 @@ proc eco_report_changes {before after file} {
   flow_log "ECO changed [llength $resized] cell sizes, added [llength $added] and removed [llength $removed] cells, rerouted [llength $rerouted] nets"
 }
 
+# Extract the layout as sign-off does, in the open extractor, and read each corner's parasitics.
+# The layout tool's own extractor reads the wide trunk wires at their width and a via at 2 ohm,
+# which hid up to 0.4 ns of clock skew and 0.1 ns of hold.
+proc read_signoff_parasitics {stage} {
+  set def_file [build_path $stage.def]
+  write_def $def_file
+  set log_file [report_path $stage.extract.log]
+  set ::env(RC_DEF) $def_file
+  set ::env(RC_PREFIX) [build_path $stage]
+  set script [file normalize [file join $::flow_dir .. .. scripts extract_rc.tcl]]
+  if {[catch {exec $::env(OPENROAD) -no_init -no_splash -exit -threads $::env(EXTRACT_THREADS) $script >& $log_file}]} {
+    flow_fail "extraction of $stage failed, see $log_file"
+  }
+  foreach corner $::corners {
+    read_spef -corner $corner [build_path ${stage}_$corner.spef]
+  }
+  flow_log "read sign-off's parasitics of $stage at [join $::corners {, }]"
+}
+
 # Time the routed wires at both corners and count what misses
 proc eco_check {stage} {
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-  write_spef [build_path $stage.spef]
-  foreach corner $::corners {
-    read_spef -corner $corner [build_path $stage.spef]
-  }
+  read_signoff_parasitics $stage
   set file [report_path $stage.misses.rpt]
   set out [open $file w]
   foreach corner $::corners {
@@ -114,7 +129,7 @@ proc eco_check {stage} {
 }
 
 # Place and route what the listed changes added or rewired, with every other cell locked
-proc eco_route_changes {before} {
+proc eco_route_changes {before {drc_name 5_eco.changes} {dirty_nets {}}} {
   set block [ord::get_db_block]
   lassign $before cells_before
   set touched {}
@@ -124,9 +139,9 @@ proc eco_route_changes {before} {
       lappend touched $inst
     }
   }
-  if {[llength $touched] == 0} {
+  if {[llength $touched] == 0 && [llength $dirty_nets] == 0} {
     global_route -end_incremental
-    flow_log "ECO changes: none listed"
+    flow_log "ECO changes: none"
     return
   }
   set locked {}
@@ -153,8 +168,18 @@ proc eco_route_changes {before} {
       }
     }
   }
+  foreach net_name $dirty_nets {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL" && $net ni $nets} {
+      lappend nets $net
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
   global_route -end_incremental
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_route_layer \
-    -output_drc [report_path 5_eco.changes.drc.rpt] -droute_end_iter 64
+    -output_drc [report_path $drc_name.drc.rpt] -droute_end_iter 64
+  route_violations [report_path $drc_name.drc.rpt]
   flow_log "ECO changes: [llength $touched] cells placed and [llength $nets] nets routed"
 }
