@@ -28,7 +28,7 @@ export RTL_FILES := $(RTL_FILES)
 STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
-SETUP := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/setup.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) tools/tools.mk
+SETUP := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) tools/tools.mk
 
 .PHONY: all kit synth floorplan place cts route eco finish views picture check-floorplan signoff early project-checks ci power-sources clean FORCE
 .DELETE_ON_ERROR:

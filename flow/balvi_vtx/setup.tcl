@@ -52,6 +52,6 @@ if {![info exists ::clock_tree_built]} {
   set ::clock_tree_built 0
 }
 read_sdc [build_path 1_synth.sdc]
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow_dir/wire_rc.tcl
 set_dont_use $dont_use_cells
 run_hook setup
