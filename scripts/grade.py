@@ -23,9 +23,15 @@ def fail(message):
 
 
 def kit_paths():
+    """Liberty files as sign-off reads them.
+
+    Sign-off reads the standard cells from the flow platform, which holds revision 0.1.3 of the
+    library, where the PDK holds 0.1.4 with slower tables. The SRAMs come from the PDK: the
+    platform's copy of one of them differs only in a capacitance limit given in the wrong unit.
+    """
     pdk_root = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "ihp-sg13g2"
-    libraries = [pdk_root / "sg13g2_stdcell" / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in CELL_CORNERS]
+    libraries = [flow_home / "lib" / f"sg13g2_stdcell_{corner}.lib" for corner in CELL_CORNERS]
     libraries += [pdk_root / "sg13g2_sram" / "lib" / f"{macro}_{corner}.lib" for macro in MACROS for corner in MACRO_CORNERS]
     tech_lefs = [flow_home / "lef" / "sg13g2_tech.lef", pdk_root / "sg13g2_stdcell" / "lef" / "sg13g2_tech.lef"]
     return libraries, tech_lefs
@@ -55,7 +61,7 @@ def grade_liberty(source, folder):
     target.write_text(text)
     lowered, kept = counts["max_transition"]
     default = "lowered" if default_lowered else "kept"
-    print(f"grade: {source.name}: default {default}, {lowered} pin limits lowered to {MAX_TRANSITION_NS:g} ns, {kept} kept")
+    print(f"grade: {source}: default {default}, {lowered} pin limits lowered to {MAX_TRANSITION_NS:g} ns, {kept} kept")
     return lowered + default_lowered
 
 
