@@ -70,6 +70,8 @@ set evbuf_west_room 200.0
 set notch_channel_min 300.0
 set row_corner_width 300.0
 set row_corner_depth 60.0
+# Width of the clock corridor through the gap between two tables, ten Metal4 tracks
+set table_gap_corridor 4.80
 
 # Placement
 set place_density 0.80
@@ -93,6 +95,10 @@ set eco_rounds 2
 set trunk_access_sites 40
 set trunk_access_rows 2
 set trunk_access_rounds 3
+# Narrow trunk pieces this far from every pin are jogs in a run, fenced by this half width and half
+# height on their layer while their net is routed again
+set trunk_fence_reach 3.0
+set trunk_fence_size {1.5 1.2}
 
 # Clock tree
 set cts_cluster_size 8

@@ -8,7 +8,10 @@ foreach {layer adjustment} $place_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Build the trees; the fanout limit of 8 holds for the leaves too
+# Give each region a root of its own, then build the trees; the fanout limit of 8 holds for the
+# leaves too
+source $flow_dir/../lib/clock_regions.tcl
+insert_region_roots clk $cts_root_buffer
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \

@@ -156,13 +156,31 @@ dict for {lane macros} $lane_macros {
   for {set i 1} {$i < [llength $spans]} {incr i} {
     lappend slivers [list [lindex $spans [expr {$i - 1}] 1] [lindex $spans $i 0]]
   }
+  # Leave a Metal4 corridor in the gap between the two tables of a row that lies between two
+  # lanes, so that clock trunk nets cross the row there. Closed, they went round the row's inner
+  # end, up to 1,600 um out of their way.
+  set corridor {}
+  if {$lane in {1 2} && [llength $spans] > 1} {
+    set middle [expr {0.5 * ([lindex $spans 0 1] + [lindex $spans 1 0])}]
+    set corridor_x0 [expr {$track_pitch_x * round(($middle - 0.5 * $table_gap_corridor) / $track_pitch_x)}]
+    set corridor [list $corridor_x0 [expr {$corridor_x0 + $table_gap_corridor}]]
+  }
   foreach sliver $slivers {
     lassign $sliver sx0 sx1
     foreach layer_name $vertical_signal_layers {
-      odb::dbObstruction_create $block [$tech findLayer $layer_name] [dbu $sx0] [dbu $row_y0] [dbu $sx1] [dbu $row_y1]
+      set pieces [list $sx0 $sx1]
+      if {$layer_name eq "Metal4" && [llength $corridor] == 2 && [lindex $corridor 0] > $sx0 && [lindex $corridor 1] < $sx1} {
+        set pieces [list $sx0 [lindex $corridor 0] [lindex $corridor 1] $sx1]
+      }
+      foreach {px0 px1} $pieces {
+        odb::dbObstruction_create $block [$tech findLayer $layer_name] [dbu $px0] [dbu $row_y0] [dbu $px1] [dbu $row_y1]
+      }
     }
   }
   flow_log "lane $lane: [llength $slivers] slivers beside its table row closed to vertical wires"
+  if {[llength $corridor] == 2} {
+    flow_log [format "lane %s: Metal4 open from %.2f to %.2f um between its tables" $lane {*}$corridor]
+  }
 
   # Keep cells off the inner end of a row between two lanes, where the outer lane's nets turn
   # round the row. Global routing overflowed there, at lane 1's row and then at lane 2's.

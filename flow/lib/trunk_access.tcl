@@ -425,10 +425,18 @@ proc trunk_access_eco {} {
       break
     }
 
-    # Cells behind the long pieces
+    # Cells behind the long pieces. A narrow piece far from every pin is a jog in the middle of a
+    # run, where the trunk steps round a supply via's Metal5 pad at the rule's width less than
+    # its spacing. Such a piece gets a fence on its layer while its net is routed again, so that
+    # the router steps through another layer or on another track.
     set cells {}
+    set fences {}
     foreach item $failures {
-      set term [lindex $item 1]
+      lassign $item net term reach layer x y
+      if {$reach > $::trunk_fence_reach} {
+        lappend fences [list $net $layer $x $y]
+        continue
+      }
       if {[string match "*BTerm*" $term]} {
         flow_log "trunk access: [trunk_access_pin_name $term] can't move"
         puts $out "  [trunk_access_pin_name $term] can't move"
@@ -468,12 +476,22 @@ proc trunk_access_eco {} {
       trunk_access_mark [$inst getName] [$box yMin] $new_x [expr {$new_x + [$box xMax] - [$box xMin]}] $new_y
       lappend moves [list $inst [$box xMin] [$box yMin] [$inst getOrient] $new_x $new_y $orient $sites $rows $tracks $signals $occupants]
     }
-    if {[llength $moves] == 0} {
+    if {[llength $moves] + [llength $fences] == 0} {
       flow_log "trunk access: no cell can move, so the rounds end"
       break
     }
 
-    # Move the cells inside an incremental route
+    # Fence the jogs, and move the cells inside an incremental route
+    set obstructions {}
+    foreach fence $fences {
+      lassign $fence net layer x y
+      lassign $::trunk_fence_size half_x half_y
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu [expr {$x - $half_x}]] \
+        [dbu [expr {$y - $half_y}]] [dbu [expr {$x + $half_x}]] [dbu [expr {$y + $half_y}]]]
+      set line [format "%s: fence on %s round (%.2f, %.2f)" [$net getName] $layer $x $y]
+      flow_log "trunk access $line"
+      puts $out "    $line"
+    }
     global_route -start_incremental
     puts $out "  moves (cell, master, from, to, sites, rows, landing tracks x um, signal shapes beside them)"
     foreach move $moves {
@@ -525,8 +543,17 @@ proc trunk_access_eco {} {
       }
     }
 
-    # Route the nets of the moved cells again
+    # Route the nets of the moved cells and of the fenced jogs again
     set rerouted {}
+    foreach fence $fences {
+      set net [lindex $fence 0]
+      if {[$net getName] ni $rerouted} {
+        lappend rerouted [$net getName]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
     foreach inst [concat [lmap move $moves {lindex $move 0}] $shifted] {
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -543,6 +570,10 @@ proc trunk_access_eco {} {
     set drc_file [report_path 5_eco.trunk_access_$round.drc.rpt]
     detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_route_layer \
       -output_drc $drc_file -droute_end_iter 64
+    set ::latest_drc_report $drc_file
+    foreach obstruction $obstructions {
+      odb::dbObstruction_destroy $obstruction
+    }
     set markers 0
     if {[file exists $drc_file]} {
       set drc [open $drc_file]
@@ -554,7 +585,7 @@ proc trunk_access_eco {} {
       }
     }
     incr made_way [llength $shifted]
-    flow_log "trunk access round $round: moved [llength $moves] cells, [llength $shifted] made way, routed [llength $rerouted] nets again, $markers router DRC markers"
+    flow_log "trunk access round $round: moved [llength $moves] cells, [llength $shifted] made way, fenced [llength $fences] jogs, routed [llength $rerouted] nets again, $markers router DRC markers"
     puts $out "  routed again: [join [lsort $rerouted] {, }]"
     puts $out "  router DRC markers: $markers"
   }
