@@ -6,9 +6,30 @@ CHECK_THREADS ?= 4
 CHECK_PICTURE_DEF ?= $(CHECK_DB:.odb=.def)
 CHECK_PICTURE ?= $(BUILD_DIR)/$(DESIGN).png
 CHECK_STAGE = $(basename $(notdir $(CHECK_DB)))
+CHECK_CORNERS ?= slow typ fast
 
 .PHONY: clock-report trunk-report trunk-faults sram-paths picture
 clock-report trunk-report trunk-faults sram-paths: LAYOUT_THREADS = $(CHECK_THREADS)
+
+# Sign-off parasitics of a routed stage
+# The checks time a routed stage on sign-off's extraction at each corner, which is made from the
+# DEF beside the database when the files are missing or older than it. A stage without both stops
+# here, so that nothing falls back to the layout tool's own extraction. The old files are removed
+# first, so that a linked SPEF is replaced rather than written through.
+CHECK_DEF = $(CHECK_DB:.odb=.def)
+CHECK_SPEFS = $(if $(filter 5_% 6_%,$(CHECK_STAGE)),$(foreach corner,slow typ fast,$(CHECK_DB:.odb=_$(corner).spef)))
+
+ifneq ($(CHECK_SPEFS),)
+$(CHECK_SPEFS) &: $(wildcard $(CHECK_DEF))
+	@if [ ! -f $(CHECK_DEF) ]; then \
+	  echo "[rc] ERROR: $(CHECK_DB) is routed, and has neither sign-off SPEFs nor a DEF to extract them from"; exit 1; fi
+	@mkdir -p $(CHECK_REPORTS)
+	@echo "[rc] extracting $(CHECK_DEF)"
+	@rm -f $(CHECK_SPEFS)
+	@set -o pipefail; RC_DEF=$(CHECK_DEF) RC_PREFIX=$(CHECK_DB:.odb=) \
+	  $(OPENROAD) -no_init -no_splash -exit -threads $(CHECK_THREADS) scripts/extract_rc.tcl 2>&1 \
+	  | tee $(CHECK_REPORTS)/$(CHECK_STAGE).extract_rc.log | sed -n '/^\[flow\]/p'
+endif
 
 # Run a check on one stage, keep its log beside the report and show its progress lines
 define run_check
@@ -17,24 +38,37 @@ define run_check
 	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(CHECK_REPORTS)/$(CHECK_STAGE).$(1).log scripts/$(1).tcl | sed -n '/^\[$(2)\]/p'
 endef
 
-clock-report:
-	$(call run_check,clock_report,clock)
+# Time the clocks in a session for each corner, since a session holds one corner's Liberty, then
+# sum the corner reports up
+clock-report: $(CHECK_SPEFS)
+	@mkdir -p $(CHECK_REPORTS)
+	@set -o pipefail; status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  CHECK_CORNER=$$corner CHECK_DB=$(CHECK_DB) CHECK_REPORTS=$(CHECK_REPORTS) \
+	    $(LAYOUT_RUN) $(LAYOUT_LOG) $(CHECK_REPORTS)/$(CHECK_STAGE).clock_report_$$corner.log scripts/clock_report.tcl \
+	    | sed -n '/^\[clock\]/p' || status=1; \
+	done; \
+	CLOCK_SUMMARY="$(CHECK_CORNERS)" CHECK_DB=$(CHECK_DB) CHECK_REPORTS=$(CHECK_REPORTS) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(CHECK_REPORTS)/$(CHECK_STAGE).clock_report.log scripts/clock_report.tcl \
+	  | sed -n '/^\[clock\]/p' || status=1; \
+	exit $$status
 
-trunk-report:
+trunk-report: $(CHECK_SPEFS)
 	$(call run_check,trunk_report,trunk)
 
 # Make each bad copy of the routed layout and require the trunk check to fail it for its own
-# fault. The crowded copy keeps the good layout's SPEF, because extraction stops on a wire
-# that touches another.
+# fault. Both copies are timed on the good layout's sign-off SPEFs, because the copies have no DEF
+# to extract, and extraction would stop on the crowded copy's wire where it touches another. The
+# net that the unruled copy routes again keeps its old parasitics, which the rule count never reads.
 TRUNK_FAULTS ?= $(BUILD_DIR)/trunk_faults
 
-trunk-faults:
+trunk-faults: $(CHECK_SPEFS)
 	@set -o pipefail; for fault in unruled crowded; do \
 	  folder=$(TRUNK_FAULTS)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	  echo "[trunk] making the $$fault copy in $$folder"; \
 	  TRUNK_FAULT=$$fault FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$$folder/$(notdir $(CHECK_DB)) \
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/fault.log scripts/trunk_faults.tcl | sed -n '/^\[fault\]/p' || exit 1; \
-	  if [ $$fault = crowded ] && [ -f $(CHECK_DB:.odb=.spef) ]; then ln -sf $(abspath $(CHECK_DB:.odb=.spef)) $$folder/; fi; \
+	  for spef in $(abspath $(CHECK_SPEFS)); do ln -sf $$spef $$folder/ || exit 1; done; \
 	  if CHECK_DB=$$folder/$(notdir $(CHECK_DB)) CHECK_REPORTS=$$folder \
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/trunk_report.log scripts/trunk_report.tcl | sed -n '/^\[trunk\]/p'; then \
 	    echo "[trunk] ERROR: the check passed the $$fault copy"; exit 1; fi; \
@@ -44,10 +78,47 @@ trunk-faults:
 	  echo "[trunk] the check failed the $$fault copy on $$counter, as it must"; \
 	done
 
-sram-paths:
+sram-paths: $(CHECK_SPEFS)
 	$(call run_check,sram_paths,sram)
 
 # The picture is drawn in a viewer without a window, which can hang on a fault, hence the time limit
 picture:
 	PICTURE_DEF=$(CHECK_PICTURE_DEF) PICTURE_PNG=$(CHECK_PICTURE) QT_QPA_PLATFORM=offscreen \
 	  timeout 600 $(OPENROAD) -no_init -no_splash -exit scripts/picture.tcl
+
+# Flow against sign-off slacks
+# The flow times sign-off's worst setup endpoints at the slow corner and its worst hold endpoints
+# at the fast corner again, on the same SPEFs. Both sides run before the status is returned, so
+# that the table shows every endpoint that lacks a flow slack.
+SIGNOFF_OUT ?= build/signoff/$(DESIGN)
+SLACK_FILES = $(CHECK_REPORTS)/$(CHECK_STAGE).slack
+
+.PHONY: slack-compare
+slack-compare: LAYOUT_THREADS = $(CHECK_THREADS)
+slack-compare: $(CHECK_SPEFS)
+	@mkdir -p $(CHECK_REPORTS)
+	@$(PYTHON) scripts/slack_compare.py pins $(SIGNOFF_OUT) $(SLACK_FILES)_setup.pins $(SLACK_FILES)_hold.pins
+	@set -o pipefail; status=0; \
+	for run in "slow max setup" "fast min hold"; do \
+	  set -- $$run; \
+	  CHECK_CORNER=$$1 SLACK_SIDE=$$2 SLACK_PINS=$(SLACK_FILES)_$$3.pins SLACK_OUT=$(SLACK_FILES)_$$3.tsv CHECK_DB=$(CHECK_DB) \
+	    $(LAYOUT_RUN) $(LAYOUT_LOG) $(CHECK_REPORTS)/$(CHECK_STAGE).endpoint_slacks_$$1.log scripts/endpoint_slacks.tcl \
+	    | sed -n '/^\[slack\]/p' || status=1; \
+	done; \
+	$(PYTHON) scripts/slack_compare.py table --stage $(CHECK_STAGE) $(SIGNOFF_OUT) \
+	  $(SLACK_FILES)_setup.tsv $(SLACK_FILES)_hold.tsv $(CHECK_REPORTS)/$(CHECK_STAGE).slack_compare.rst || status=1; \
+	exit $$status
+
+# Resistance and capacitance of chosen nets, worked by hand from the technology LEF and read
+# from the stage's sign-off parasitics and any other SPEF given as LABEL=FILE in RC_SPEFS. The
+# nets are the layout's own, so RC_NETS names them.
+RC_NETS ?=
+RC_SPEFS ?=
+.PHONY: rc-correlation
+rc-correlation: $(CHECK_SPEFS)
+	@if [ -z "$(RC_NETS)" ]; then echo "[rc] ERROR: RC_NETS names no net"; exit 1; fi
+	@mkdir -p $(CHECK_REPORTS)
+	$(PYTHON) scripts/rc_correlation.py --jobs 2 --def $(CHECK_DEF) --lef $(PLATFORM_DIR)/lef/sg13g2_tech.lef \
+	  $(foreach corner,slow typ fast,--spef signoff-$(corner)=$(CHECK_DB:.odb=_$(corner).spef)) \
+	  $(foreach spef,$(RC_SPEFS),--spef $(spef)) $(foreach net,$(RC_NETS),--net '$(net)') \
+	  --output $(CHECK_REPORTS)/$(CHECK_STAGE).rc_correlation.rst --csv $(CHECK_REPORTS)/$(CHECK_STAGE).rc_correlation.csv

@@ -27,31 +27,175 @@ if {[info exists ::env(CHECK_REPORTS)] && $::env(CHECK_REPORTS) ne ""} {
   set reports [file normalize $::env(CHECK_REPORTS)]
 }
 file mkdir $reports
-set report_file [file join $reports $stage.clock.rpt]
+set limit_lines [list \
+  "limits: clk insertion at most $insertion_max ns on every sink, skew at most $skew_max ns among each clock's registers," \
+  "        every macro read clock no later than its earliest read register, every clock pin reached" \
+  "min, max, mean and skew are taken over a clock's registers, insertion is its latest sink"]
 
-# Load the slow corner only, with the tree's propagated clocks. The setup reads
+# Summarize the corner reports
+if {[info exists ::env(CLOCK_SUMMARY)]} {
+  set corners $::env(CLOCK_SUMMARY)
+  set summary_file [file join $reports $stage.clock.rpt]
+  set clock_lines {}
+  set corner_lines {}
+  set failures {}
+  if {[llength $corners] == 0} {
+    lappend failures "no corner to summarize"
+  }
+  foreach corner $corners {
+    set corner_report [file join $reports $stage.clock_$corner.rpt]
+    set parasitics -
+    set result ""
+    set rows [dict create]
+    set corner_failures {}
+    set lines {}
+    if {[file exists $corner_report]} {
+      set channel [open $corner_report]
+      set lines [split [read $channel] \n]
+      close $channel
+    } else {
+      lappend corner_failures "no report [file tail $corner_report]"
+    }
+    set listing 0
+    foreach line $lines {
+      if {[regexp {^parasitics (.+)$} $line -> parasitics]} {
+        continue
+      }
+      if {[regexp {^(clk|hclk) +\d+ +\d+ +\d+ +(\S+) +(\S+) +(\S+) +(\S+) +(\S+) +(PASS|FAIL)$} $line -> clock low high mean skew insertion clock_result]} {
+        dict set rows $clock [list $low $high $mean $skew $insertion $clock_result]
+      } elseif {[regexp {^result: (PASS|FAIL)$} $line -> result]} {
+        set listing 1
+      } elseif {$listing && [regexp {^  (\S.*)$} $line -> failure]} {
+        lappend corner_failures $failure
+      }
+    }
+
+    # Fail a corner whose report is cut short
+    if {[llength $lines] > 0} {
+      if {$parasitics eq "-"} {
+        lappend corner_failures "no parasitics line in [file tail $corner_report]"
+      }
+      foreach clock {clk hclk} {
+        if {![dict exists $rows $clock]} {
+          lappend corner_failures "no $clock row in [file tail $corner_report]"
+        }
+      }
+      if {$result eq ""} {
+        lappend corner_failures "no result line in [file tail $corner_report]"
+      } elseif {$result eq "FAIL" && [llength $corner_failures] == 0} {
+        lappend corner_failures "[file tail $corner_report] fails without a reason"
+      }
+    }
+    set corner_result [expr {$result eq "PASS" && [llength $corner_failures] == 0 ? "PASS" : "FAIL"}]
+
+    foreach clock {clk hclk} {
+      set row [expr {[dict exists $rows $clock] ? [dict get $rows $clock] : {- - - - - -}}]
+      lappend clock_lines [format "%-7s %-6s %8s %8s %8s %8s %9s  %s" $corner $clock {*}$row]
+      if {$clock eq "clk" && [dict exists $rows clk]} {
+        lassign $row low high mean skew insertion
+        puts "\[clock\] $corner: clk skew $skew ns, insertion $insertion ns: $corner_result"
+      } elseif {$clock eq "clk"} {
+        puts "\[clock\] $corner: no clk figures: $corner_result"
+      }
+    }
+    lappend corner_lines [format "%-7s %-6s %s" $corner $corner_result $parasitics]
+    foreach failure $corner_failures {
+      lappend failures "$corner: $failure"
+    }
+  }
+
+  set out [open $summary_file w]
+  puts $out "Clock insertion delay and skew at each corner"
+  puts $out "stage $stage ($database)"
+  foreach line $limit_lines {
+    puts $out $line
+  }
+  puts $out ""
+  puts $out [format "%-7s %-6s %8s %8s %8s %8s %9s  %s" corner clock min_ns max_ns mean_ns skew_ns insert_ns result]
+  foreach line $clock_lines {
+    puts $out $line
+  }
+  puts $out ""
+  puts $out [format "%-7s %-6s %s" corner result parasitics]
+  foreach line $corner_lines {
+    puts $out $line
+  }
+  puts $out ""
+  puts $out "result: [expr {[llength $failures] == 0 ? "PASS" : "FAIL"}]"
+  foreach failure $failures {
+    puts $out "  $failure"
+  }
+  close $out
+  puts "\[clock\] wrote $summary_file"
+  if {[llength $failures] > 0} {
+    foreach failure $failures {
+      puts "\[clock\] FAIL: $failure"
+    }
+    exit 1
+  }
+  puts "\[clock\] PASS at [join $corners {, }]"
+  exit 0
+}
+
+# Pick the corner
+set corner [expr {[info exists ::env(CHECK_CORNER)] ? $::env(CHECK_CORNER) : "slow"}]
+if {$corner ni {slow typ fast}} {
+  puts "\[clock\] ERROR: corner '$corner' is none of slow, typ and fast"
+  exit 1
+}
+
+# Drop the last report first, so that a session that stops early leaves none behind for the summary
+set report_file [file join $reports $stage.clock_$corner.rpt]
+file delete $report_file
+
+# Load this corner alone, with the tree's propagated clocks. The setup reads
 # BUILD_DIR/STAGE_INPUT.odb, and an absolute STAGE_INPUT points it at the database itself.
-set ::env(VIEW_CORNER) slow
+set ::env(VIEW_CORNER) $corner
 set ::env(STAGE_INPUT) [file rootname $database]
 set ::clock_tree_built [expr {$stage_number >= 4}]
 source [file join $script_dir .. flow balvi_vtx setup.tcl]
 set_propagated_clock [all_clocks]
-puts "\[clock\] read $database at the $signoff_corner corner"
+puts "\[clock\] read $database at the $corner corner"
 
-# Read the stage's SPEF, extract routed wires, or estimate placed ones
-set spef [file rootname $database].spef
-set parasitics [expr {[file exists $spef] ? "spef" : ($stage_number >= 5 ? "extract" : "placement")}]
-if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
-  set parasitics $::env(CHECK_PARASITICS)
-}
-switch $parasitics {
-  spef {read_spef $spef}
-  extract {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules}
-  placement - global_routing {estimate_parasitics -$parasitics}
-  default {
-    puts "\[clock\] ERROR: parasitics '$parasitics' is none of spef, extract, placement and global_routing"
+# Read sign-off's parasitics of a routed stage, or estimate a placed one
+set failures {}
+if {$stage_number >= 5} {
+  set parasitics [file rootname $database]_$corner.spef
+  if {![file exists $parasitics]} {
+    puts "\[clock\] ERROR: $stage is routed, and there is no sign-off SPEF $parasitics"
     exit 1
   }
+  read_spef -corner $corner $parasitics
+
+  # Check that the SPEF covers every net with a load, because a net it lacks is timed without wire
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set bare [dict create]
+  set section ""
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> section]} {
+      dict set bare $section {}
+    } elseif {[regexp {^ +(\S+)$} $line -> driver] && $section ne ""} {
+      set pin [get_pins -quiet $driver]
+      set net [get_nets -quiet -of_objects [expr {$pin ne "" ? $pin : [get_ports -quiet $driver]}]]
+      if {$section eq "partially unannotated" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter direction==input]] > 0)} {
+        dict lappend bare $section $driver
+      }
+    } elseif {[string trim $line] ne ""} {
+      lappend failures "unparsed line of the parasitic annotation: $line"
+    }
+  }
+  if {[dict size $bare] != 2} {
+    lappend failures "no count of unannotated drivers after read_spef"
+  }
+  dict for {section drivers} $bare {
+    if {[llength $drivers] > 0} {
+      lappend failures "$section drivers with loads in $parasitics: [llength $drivers], first [lindex $drivers 0]"
+    }
+  }
+} else {
+  set parasitics "placement estimates"
+  estimate_parasitics -placement
 }
 puts "\[clock\] parasitics $parasitics"
 
@@ -126,11 +270,13 @@ proc ns_text {value} {
 set out [open $report_file w]
 puts $out "Clock insertion delay and skew"
 puts $out "stage $stage ($database)"
-puts $out "corner $signoff_corner with the SDC's derates, propagated clocks, parasitics $parasitics"
-puts $out "limits: clk insertion at most $insertion_max ns on every sink, skew at most $skew_max ns among each clock's registers,"
-puts $out "        every macro read clock no later than its earliest read register"
+puts $out "corner $corner with the SDC's derates and propagated clocks"
+puts $out "parasitics $parasitics"
+foreach line $limit_lines {
+  puts $out $line
+}
 puts $out ""
-puts $out [format "%-6s %7s %9s %6s %8s %8s %8s %8s  %s" clock sinks registers macros min_ns max_ns mean_ns skew_ns result]
+puts $out [format "%-6s %7s %9s %6s %8s %8s %8s %8s %9s  %s" clock sinks registers macros min_ns max_ns mean_ns skew_ns insert_ns result]
 
 # Collect every register clock pin, and every macro clock pin that a tie cell does not hold
 proc design_clock_pins {} {
@@ -158,7 +304,6 @@ proc design_clock_pins {} {
   return [list $pins $tied]
 }
 
-set failures {}
 set details {}
 set reached [dict create]
 foreach clock {clk hclk} {
@@ -193,7 +338,7 @@ foreach clock {clk hclk} {
   set arrivals [lsort -real -index 0 $arrivals]
   set result PASS
   if {[llength $arrivals] == 0} {
-    set low [set high [set mean [set skew ""]]]
+    set low [set high [set mean [set skew [set latest ""]]]]
     set result FAIL
     lappend failures "$clock has no sink with an arrival"
   } else {
@@ -225,9 +370,9 @@ foreach clock {clk hclk} {
     set result FAIL
     lappend failures "$clock: [llength $missing] sinks without a propagated arrival"
   }
-  puts $out [format "%-6s %7d %9d %6d %8s %8s %8s %8s  %s" $clock [llength $sinks] $registers $macros \
-    [ns_text $low] [ns_text $high] [ns_text $mean] [ns_text $skew] $result]
-  puts "\[clock\] $clock insertion [ns_text $low] to [ns_text $high] ns, mean [ns_text $mean], skew [ns_text $skew]: $result"
+  puts $out [format "%-6s %7d %9d %6d %8s %8s %8s %8s %9s  %s" $clock [llength $sinks] $registers $macros \
+    [ns_text $low] [ns_text $high] [ns_text $mean] [ns_text $skew] [ns_text $latest] $result]
+  puts "\[clock\] $clock insertion [ns_text $low] to [ns_text $high] ns, mean [ns_text $mean], skew [ns_text $skew], latest sink [ns_text $latest]: $result"
 
   # List the sinks at both ends, every macro pin and what lacks an arrival
   lappend details "" "$clock, earliest sinks (ns)"

@@ -42,20 +42,45 @@ if {$::clock_tree_built} {
 set block [ord::get_db_block]
 puts "\[sram\] read $database at the $signoff_corner corner"
 
-# Read the stage's SPEF, extract routed wires, or estimate placed ones
-set spef [file rootname $database].spef
-set parasitics [expr {[file exists $spef] ? "spef" : ($stage_number >= 5 ? "extract" : "placement")}]
-if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
-  set parasitics $::env(CHECK_PARASITICS)
-}
-switch $parasitics {
-  spef {read_spef $spef}
-  extract {extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules}
-  placement - global_routing {estimate_parasitics -$parasitics}
-  default {
-    puts "\[sram\] ERROR: parasitics '$parasitics' is none of spef, extract, placement and global_routing"
+# Read sign-off's slow parasitics of a routed stage, or estimate a placed one
+set failures {}
+if {$stage_number >= 5} {
+  set parasitics [file rootname $database]_slow.spef
+  if {![file exists $parasitics]} {
+    puts "\[sram\] ERROR: $stage is routed, and there is no sign-off SPEF $parasitics"
     exit 1
   }
+  read_spef -corner slow $parasitics
+
+  # Check that the SPEF covers every net with a load, because a net it lacks is timed without wire
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set bare [dict create]
+  set section ""
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> section]} {
+      dict set bare $section {}
+    } elseif {[regexp {^ +(\S+)$} $line -> driver] && $section ne ""} {
+      set pin [get_pins -quiet $driver]
+      set net [get_nets -quiet -of_objects [expr {$pin ne "" ? $pin : [get_ports -quiet $driver]}]]
+      if {$section eq "partially unannotated" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter direction==input]] > 0)} {
+        dict lappend bare $section $driver
+      }
+    } elseif {[string trim $line] ne ""} {
+      lappend failures "unparsed line of the parasitic annotation: $line"
+    }
+  }
+  if {[dict size $bare] != 2} {
+    lappend failures "no count of unannotated drivers after read_spef"
+  }
+  dict for {section drivers} $bare {
+    if {[llength $drivers] > 0} {
+      lappend failures "$section drivers with loads in $parasitics: [llength $drivers], first [lindex $drivers 0]"
+    }
+  }
+} else {
+  set parasitics "placement estimates"
+  estimate_parasitics -placement
 }
 puts "\[sram\] parasitics $parasitics"
 
@@ -70,14 +95,14 @@ proc ns_text {value} {
 set out [open $report_file w]
 puts $out "SRAM read paths"
 puts $out "stage $stage ($database)"
-puts $out "corner $signoff_corner with the SDC's derates, [expr {$::clock_tree_built ? {propagated clocks} : {ideal clocks}}], parasitics $parasitics"
+puts $out "corner $signoff_corner with the SDC's derates and [expr {$::clock_tree_built ? {propagated clocks} : {ideal clocks}}]"
+puts $out "parasitics $parasitics"
 puts $out "limit: setup slack at least $slack_min ns on every path from a macro clock pin through its read data"
 puts $out "macro_ns and reg_ns are the late clock arrivals at the macro and at the register, diff_ns their difference,"
 puts $out "read_ns the delay from the macro clock pin to the register's data pin"
 puts $out ""
 puts $out [format "%-40s %-12s %8s %8s %8s %8s %8s  %s" macro "read pin" macro_ns reg_ns diff_ns read_ns slack_ns register]
 
-set failures {}
 set paths 0
 set worst ""
 set summary {}

@@ -48,25 +48,17 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 puts "\[trunk\] read $database at the $signoff_corner corner"
 
-# Read the stage's SPEF, extract routed wires, or estimate placed ones
-set spef [file rootname $database].spef
-set parasitics [expr {[file exists $spef] ? "spef" : ($routed ? "extract" : "placement")}]
-if {[info exists ::env(CHECK_PARASITICS)] && $::env(CHECK_PARASITICS) ne ""} {
-  set parasitics $::env(CHECK_PARASITICS)
-}
-switch $parasitics {
-  spef {read_spef $spef}
-  extract {
-    # Time on the extracted wires read back from a SPEF, as the final stage does
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    write_spef [file join $reports $stage.trunk.spef]
-    read_spef [file join $reports $stage.trunk.spef]
-  }
-  placement - global_routing {estimate_parasitics -$parasitics}
-  default {
-    puts "\[trunk\] ERROR: parasitics '$parasitics' is none of spef, extract, placement and global_routing"
+# Read sign-off's slow parasitics of a routed stage, or estimate a placed one
+if {$routed} {
+  set parasitics [file rootname $database]_slow.spef
+  if {![file exists $parasitics]} {
+    puts "\[trunk\] ERROR: $stage is routed, and there is no sign-off SPEF $parasitics"
     exit 1
   }
+  read_spef -corner slow $parasitics
+} else {
+  set parasitics "placement estimates"
+  estimate_parasitics -placement
 }
 puts "\[trunk\] parasitics $parasitics"
 
@@ -74,6 +66,35 @@ set failures {}
 proc fail {message} {
   lappend ::failures $message
   puts "\[trunk\] FAIL: $message"
+}
+
+# Check that the SPEF covers every net with a load, because a net it lacks is timed without wire
+if {$routed} {
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set bare [dict create]
+  set section ""
+  foreach line [split [sta::redirect_string_end] \n] {
+    if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers\.$} $line -> section]} {
+      dict set bare $section {}
+    } elseif {[regexp {^ +(\S+)$} $line -> driver] && $section ne ""} {
+      set pin [get_pins -quiet $driver]
+      set net [get_nets -quiet -of_objects [expr {$pin ne "" ? $pin : [get_ports -quiet $driver]}]]
+      if {$section eq "partially unannotated" || ($net ne "" && [llength [get_pins -quiet -of_objects $net -filter direction==input]] > 0)} {
+        dict lappend bare $section $driver
+      }
+    } elseif {[string trim $line] ne ""} {
+      fail "unparsed line of the parasitic annotation: $line"
+    }
+  }
+  if {[dict size $bare] != 2} {
+    fail "no count of unannotated drivers after read_spef"
+  }
+  dict for {section drivers} $bare {
+    if {[llength $drivers] > 0} {
+      fail "$section drivers with loads in $parasitics: [llength $drivers], first [lindex $drivers 0]"
+    }
+  }
 }
 
 # Check the rule itself against the trunk's width and spacing
@@ -331,7 +352,8 @@ proc net_slew {net} {
 set out [open $report_file w]
 puts $out "Clock trunk report"
 puts $out "stage $stage ($database)"
-puts $out "corner $signoff_corner with the SDC's derates, propagated clocks, parasitics $parasitics"
+puts $out "corner $signoff_corner with the SDC's derates and propagated clocks"
+puts $out "parasitics $parasitics"
 puts $out [format "limits: rule %s on %s at %.2f um width and %.2f um spacing, clock slew at most %.2f ns" \
   $rule_name [join $trunk_layer_names /] $trunk_width $trunk_spacing $slew_max]
 if {$routed} {
