@@ -129,7 +129,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 signoff: all
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
-	$(MAKE) project-checks
+	$(MAKE) project-checks slack-compare SIGNOFF_OUT=$(SIGNOFF_OUT)
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
@@ -138,10 +138,12 @@ early: $(BUILD_DIR)/3_place.odb
 project-checks: check-floorplan clock-report trunk-report sram-paths scan-sim reset-sim equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off
-# checks beside the project's own
+# checks beside the project's own. Sign-off's routing check is left to make signoff: it takes over
+# half an hour on its own, and the flow already stops on any violation that the router reports and
+# on any net without wires.
 CI_OUT ?= build/ci
 CI_FUNCTION_JOBS ?= 6
-CI_ROUTED_CHECKS ?= slack,routing,antenna,grid,macros
+CI_ROUTED_CHECKS ?= slack,antenna,grid,macros
 .PHONY: ci-function ci-layout ci-checks ci-early ci-routed
 ci:
 	@echo "ci: started at $$(date +%T)"
