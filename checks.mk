@@ -122,3 +122,21 @@ rc-correlation: $(CHECK_SPEFS)
 	  $(foreach corner,slow typ fast,--spef signoff-$(corner)=$(CHECK_DB:.odb=_$(corner).spef)) \
 	  $(foreach spef,$(RC_SPEFS),--spef $(spef)) $(foreach net,$(RC_NETS),--net '$(net)') \
 	  --output $(CHECK_REPORTS)/$(CHECK_STAGE).rc_correlation.rst --csv $(CHECK_REPORTS)/$(CHECK_STAGE).rc_correlation.csv
+
+# The clock check on the technology LEF's resistance
+# scripts/extract_lef_rc.tcl extracts the stage's DEF with each wire's resistance from its sheet
+# resistance and width and each via's from the LEF, which stands for the figures worked by hand.
+# The clock check then times that extraction in a folder of its own, beside a link to the stage.
+# Run by hand; sign-off and the other checks never read these files.
+LEF_RC_DIR = $(CHECK_REPORTS)/lef_rc
+
+.PHONY: clock-report-lef
+clock-report-lef: LAYOUT_THREADS = $(CHECK_THREADS)
+clock-report-lef:
+	@if [ ! -f $(CHECK_DEF) ]; then echo "[rc] ERROR: $(CHECK_DEF) is missing"; exit 1; fi
+	@rm -rf $(LEF_RC_DIR); mkdir -p $(LEF_RC_DIR)
+	@ln -s $(abspath $(CHECK_DB)) $(LEF_RC_DIR)/$(notdir $(CHECK_DB))
+	@set -o pipefail; RC_DEF=$(CHECK_DEF) RC_PREFIX=$(LEF_RC_DIR)/$(CHECK_STAGE) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(LEF_RC_DIR)/$(CHECK_STAGE).extract_lef_rc.log scripts/extract_lef_rc.tcl \
+	  | sed -n '/^\[flow\]/p'
+	@$(MAKE) --no-print-directory clock-report CHECK_DB=$(LEF_RC_DIR)/$(notdir $(CHECK_DB)) CHECK_REPORTS=$(LEF_RC_DIR)
