@@ -9,10 +9,9 @@ L-shaped. It has one supply, ``VDD`` at 1.2 V with ``VSS``, two clocks,
 Metal1 to Metal5. TopMetal2 is free over the whole block.
 
 You place it, feed its grid, balance your clocks to it and time it at the
-chip level from the views below. Layout figures come from the closure run
-(commit 33deac7, run record Closure). View and model figures come from the
-views run on the closure layout (run record Views). A row that names another
-run is the exception.
+chip level from the views below. Layout, pin, clock and model figures come
+from the release 1.1 run and the views built from its layout (run record
+Release 1.1). A row that names another run is the exception.
 
 Views
 -----
@@ -22,14 +21,14 @@ folder of the build directory (``build/balvi_vtx/views`` by default). They
 are never committed. Each timing model is written in a session of its own,
 with only its corner's Liberty and SPEF loaded.
 
-==============================  =========================================  ======  ===========================
+==============================  =========================================  ======  ==================================
 File                            Contents                                   Corner  Parasitics
-==============================  =========================================  ======  ===========================
+==============================  =========================================  ======  ==================================
 ``balvi_vtx.gds``               Layout, merged with the cells and SRAMs    all     none
 ``balvi_vtx.v``                 Final netlist, flat, with scan             all     none
-``balvi_vtx_slow.spef``         Extracted parasitics                       slow    C x 1.12, nominal R
-``balvi_vtx_typ.spef``          Extracted parasitics                       typ     nominal
-``balvi_vtx_fast.spef``         Extracted parasitics                       fast    C x 0.88, nominal R
+``balvi_vtx_slow.spef``         Sign-off's extraction                      slow    C x 1.12 (``*C_UNIT``), nominal R
+``balvi_vtx_typ.spef``          Sign-off's extraction                      typ     nominal
+``balvi_vtx_fast.spef``         Sign-off's extraction                      fast    C x 0.88 (``*C_UNIT``), nominal R
 ``balvi_vtx_func_slow.lib``     Timing model, func mode                    slow    ``balvi_vtx_slow.spef``
 ``balvi_vtx_func_typ.lib``      Timing model, func mode                    typ     ``balvi_vtx_typ.spef``
 ``balvi_vtx_func_fast.lib``     Timing model, func mode                    fast    ``balvi_vtx_fast.spef``
@@ -37,20 +36,35 @@ File                            Contents                                   Corne
 ``balvi_vtx.lef``               Abstract                                   all     none
 ``balvi_vtx_func.sdc``          Clocks and port budgets, func mode         slow    none
 ``balvi_vtx_shift.sdc``         Clocks and port budgets, shift mode        slow    none
-``balvi_vtx.trunk.rpt``         Clock trunk report of the final layout     slow    the flow's SPEF
-==============================  =========================================  ======  ===========================
+``balvi_vtx.trunk.rpt``         Clock trunk report of the final layout     slow    sign-off's slow extraction
+==============================  =========================================  ======  ==================================
 
 The GDS and the netlist are the final layout's own, as the finish stage
-wrote them. The views run wrote all the others. The three SPEF files come
-from one extraction of the final DEF with the platform's rules
-(``IHP_rcx_patterns.rules``) and the kit's via resistance. The extractor's
-``adjust_rc`` command then scales the capacitance, coupling included, by 1.12
-for the slow corner and by 0.88 for the fast one, and leaves the resistance
-at nominal, as sign-off places its maximum and minimum RC. The corners use
-the kit's Liberty at slow_1p08V_125C, typ_1p20V_25C and
-fast_1p32V_m40C (the SRAMs at fast_1p32V_m55C), and the derates of the
-constraints at that corner, so the slow model carries the long-life grade
-(late cell derate 1.113).
+wrote them. The views run writes all the others. The three SPEF files are
+extracted from the final DEF by ``scripts/extract_rc.tcl``, which runs the
+open extractor (OpenRCX) with sign-off's settings: the kit's rules
+(``IHP_rcx_patterns.rules``) at their one width for every wire, and the
+LEF's 20 ohm a cut. One nominal extraction is written three times, and the
+files differ only in their ``*C_UNIT`` line, which scales every capacitance,
+coupling included, by 1.12 at slow and 0.88 at fast. The resistance is
+nominal at every corner, as sign-off has it. On the release 1.0 layout the
+script's output equals sign-off's byte for byte except for the date line.
+The finish stage and the project's checks time the same extraction.
+
+Note that the extractor reads a 0.40 um trunk wire at the resistance of a
+0.20 um one, 0.44 ohm/um, where the LEF's sheet resistance gives 0.258 ohm/um
+at 0.40 um. The clock trunk in the views' SPEF therefore has about 1.7 times
+the wire resistance of a hand figure from the LEF (run record Extraction
+correlation). Sign-off, the block's clock figures and the timing models all
+use this resistance. A figure worked from the LEF, or an extractor that
+scales resistance with width, gives the trunk less delay than sign-off
+gives it.
+
+The corners use the flow platform's standard-cell Liberty (revision 0.1.3,
+the one that sign-off reads) and the PDK's SRAM Liberty, at slow_1p08V_125C,
+typ_1p20V_25C and fast_1p32V_m40C (the SRAMs at fast_1p32V_m55C), and the
+derates of the constraints at that corner, so the slow model carries the
+long-life grade (late cell derate 1.113).
 
 Outline and abstract
 --------------------
@@ -92,8 +106,8 @@ index along the edge, and the two layers share the same positions, so the
 table gives the range of each vector and its least pitch on one layer. The
 abstract gives every bit's place. The pins of the inputs that the block does
 not read (see Timing models) stay where pin placement put them, some about
-135 um west of the AHB-Lite group, so ``ahb_hprot`` shows a pitch of
-207.36 um.
+130 um west of the rest of the AHB-Lite group, so ``ahb_hburst`` lies near
+524 um and ``ahb_hprot`` spans 524.64 to 732.96 um.
 
 Positions are the pin centres in um from the block's origin, along the edge
 (x on the south edge, y on the west edge).
@@ -104,45 +118,47 @@ Positions are the pin centres in um from the block's origin, along the edge
 Port                    Dir  Edge   Layer           Position (um)       Least pitch (um)
 ======================  ===  =====  ==============  ==================  ================
 *Track input*
-``trk_valid``           in   West   Metal3          651.42
-``trk_sop``             in   West   Metal3          649.74
-``trk_eop``             in   West   Metal3          662.34
+``trk_valid``           in   West   Metal3          603.54
+``trk_sop``             in   West   Metal3          604.38
+``trk_eop``             in   West   Metal3          612.78
 ``trk_data[127:0]``     in   West   Metal3          31.50 to 792.54     0.84
-``trk_ready``           out  West   Metal3          653.94
+``trk_ready``           out  West   Metal3          607.74
 *Candidates*
-``cand_ready``          in   South  Metal2          1110.24
-``cand_valid``          out  South  Metal4          1107.36
-``cand_last``           out  South  Metal2          1107.36
-``cand_data[63:0]``     out  South  Metal2, Metal4  1180.32 to 1484.64  0.96
+``cand_ready``          in   South  Metal2          1107.36
+``cand_valid``          out  South  Metal2          1167.84
+``cand_last``           out  South  Metal4          1107.36
+``cand_data[63:0]``     out  South  Metal2, Metal4  1191.84 to 1590.24  0.96
 *AHB-Lite*
-``hclk``                in   South  Metal4          692.64
-``hresetn``             in   South  Metal2          688.80
-``ahb_hsel``            in   South  Metal4          690.72
-``ahb_haddr[15:0]``     in   South  Metal2, Metal4  660.00 to 713.76    0.96
-``ahb_htrans[1:0]``     in   South  Metal2, Metal4  689.76 to 732.96
-``ahb_hwrite``          in   South  Metal2          697.44
-``ahb_hsize[2:0]``      in   South  Metal4          660.00 to 691.68    0.96
+``hclk``                in   South  Metal4          690.72
+``hresetn``             in   South  Metal2          686.88
+``ahb_hsel``            in   South  Metal4          692.64
+``ahb_haddr[15:0]``     in   South  Metal2, Metal4  657.12 to 698.40    0.96
+``ahb_htrans[1:0]``     in   South  Metal2, Metal4  692.64 to 732.96
+``ahb_hwrite``          in   South  Metal4          693.60
+``ahb_hsize[2:0]``      in   South  Metal2, Metal4  658.08 to 660.00    1.92
 ``ahb_hburst[2:0]``     in   South  Metal2, Metal4  523.68 to 524.64    0.96
-``ahb_hprot[3:0]``      in   South  Metal2, Metal4  524.64 to 732.96    207.36
-``ahb_hwdata[31:0]``    in   South  Metal2, Metal4  681.12 to 732.00    0.96
-``ahb_hready``          in   South  Metal2          700.32
-``ahb_hreadyout``       out  South  Metal4          685.92
-``ahb_hresp``           out  South  Metal2          705.12
-``ahb_hrdata[31:0]``    out  South  Metal2, Metal4  664.80 to 720.48    0.96
+``ahb_hprot[3:0]``      in   South  Metal2, Metal4  524.64 to 732.96    0.96
+``ahb_hwdata[31:0]``    in   South  Metal2, Metal4  684.00 to 729.12    0.96
+``ahb_hready``          in   South  Metal2          705.12
+``ahb_hreadyout``       out  South  Metal2          703.20
+``ahb_hresp``           out  South  Metal2          710.88
+``ahb_hrdata[31:0]``    out  South  Metal2, Metal4  662.88 to 715.68    0.96
 *Core clock and reset*
 ``clk``                 in   South  Metal2          1087.20
-``rst_n``               in   South  Metal4          1110.24
+``rst_n``               in   South  Metal2          1192.80
 *Test*
-``test_mode``           in   South  Metal2          1117.92
-``scan_en``             in   South  Metal2          1441.44
+``test_mode``           in   South  Metal2          1194.72
+``scan_en``             in   South  Metal2          1450.08
 ``scan_in[31:0]``       in   South  Metal2, Metal4  1108.32 to 1652.64  0.96
-``scan_out[31:0]``      out  South  Metal2          1534.56 to 1634.40  1.92
+``scan_out[31:0]``      out  South  Metal2, Metal4  1538.40 to 1641.12  0.96
 ======================  ===  =====  ==============  ==================  ================
 
 .. End of the generated pin table
 
 The table is written from the final DEF by the command below. This one was
-written from the closure layout (run record Views)::
+written from the release 1.1 layout (run record Release 1.1). Many signal
+pins moved from their release 1.0 places, so take the positions from the
+abstract of the release that you receive::
 
    python3 scripts/pin_table.py build/balvi_vtx/6_final.def doc/integration.rst
 
@@ -179,43 +195,45 @@ Clocks and resets
 -----------------
 
 The clock trees of ``clk`` and ``hclk`` start at the block's pins. For your
-clock balancing, the table gives the late arrival at the block's register and
-macro clock pins, derated, from an ideal edge at the pin and without a driver
-(run record Views).
+clock balancing, the table gives the late arrival at the block's registers,
+derated, on sign-off's extraction of the release 1.1 layout (run record
+Release 1.1). The arrivals count from an ideal edge at the pin, through the
+input driver that the constraints assume (``sg13g2_buf_4``), which the timing
+models leave out. The range, mean and skew are taken over the registers.
 
-======  =========  ==================  ===========  =====================
-Clock   Corner     Insertion (ns)      Mean (ns)    Clock pins
-======  =========  ==================  ===========  =====================
-clk     slow       1.647 to 2.682      2.147        25,614
-clk     typ        0.979 to 1.806      1.300        25,614
-clk     fast       0.641 to 1.332      0.878        25,614
-hclk    slow       0.492 to 0.524      0.505        237
-hclk    typ        0.300 to 0.325      0.311        237
-hclk    fast       0.208 to 0.228      0.217        237
-======  =========  ==================  ===========  =====================
+======  =========  ==================  ===========  ===========  =================
+Clock   Corner     Insertion (ns)      Mean (ns)    Skew (ns)    Registers
+======  =========  ==================  ===========  ===========  =================
+clk     slow       2.030 to 2.313      2.153        0.283        25,598
+clk     typ        1.217 to 1.414      1.309        0.197        25,598
+clk     fast       0.807 to 0.971      0.882        0.164        25,598
+hclk    slow       0.636 to 0.654      0.646        0.018        237
+hclk    typ        0.377 to 0.395      0.387        0.018        237
+hclk    fast       0.246 to 0.263      0.255        0.017        237
+======  =========  ==================  ===========  ===========  =================
 
-The ``clk`` count includes the 16 clock pins of the SRAM macros. The clock
-tree stage clocks each macro ahead of its read registers, so the earliest
-``clk`` sinks are macro pins, and the registers start later (1.973 ns at
-slow, 1.184 ns at typ and 0.774 ns at fast). The mean hardly moves with the
-macros.
+``clk`` also reaches the 16 clock pins of the SRAM macros. The clock tree
+stage clocks each macro ahead of its read registers, so the macro pins are
+the earliest ``clk`` sinks (from 1.783 ns at slow, 1.082 ns at typ and
+0.727 ns at fast), and each macro read clock leads its earliest read
+register by 0.177 to 0.352 ns at slow. The latest sink at every corner is a
+register, so the top of each range is the block's insertion delay. The
+block's limits are 0.6 ns of skew among the registers of each clock and
+3.0 ns of ``clk`` insertion, at every corner (Layout checks, section Clock
+insertion and skew).
 
-These arrivals are taken on the views' SPEF, which is extracted as sign-off
-extracts (the same extractor, rules and via resistance). It gives the wide
-trunk wires about three times the resistance of the flow's own extraction,
-so the arrivals spread further than in the flow's clock report, which gives
-the registers 1.978 to 2.312 ns at slow (run record Closure). On the views'
-SPEF the registers spread over 0.709 ns at slow, over the block's 0.6 ns
-skew target, which is open. Sign-off's own figure for the mean arrival at
-the port registers is 2.035 ns at slow, 1.258 ns at typical and 0.844 ns at
-fast for ``clk``, and 0.622, 0.380 and 0.250 ns for ``hclk``.
+On sign-off's extraction the release 1.0 tree spread the ``clk`` registers
+over 0.715 ns at slow (run record Release 1.1), because its tree builder had
+clustered sinks from both sides of a table row (run record Release 1.1).
+Each placement region now has a clock root of its own (see the
+specification, section Floorplan).
 
 The timing models carry the trees as clock tree paths, so your timer adds
 their delay only with propagated clocks. Those paths leave the derates out
-(for ``clk`` at slow, 1.47 ns to the earliest sink and 2.46 ns to the latest
-from an ideal edge), and the port checks and output arcs are built against
-them, so the models time the ports correctly. Balance your clocks to the
-derated insertion in the table.
+(on the release 1.1 views, for ``clk`` at slow and the smallest input slew,
+1.56 ns to the earliest sink and 2.04 ns to the latest from an ideal edge), and the port checks and output
+arcs are built against them, so the models time the ports correctly. Balance
+your clocks to the derated insertion in the table.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -290,17 +308,18 @@ ports at 40 ns. These inputs have no arcs, because the block does not read
 them: ``trk_data[127:112]``, ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``.
 
-Each func model was compared with the block's own timing at its corner, on
-the same SPEF, port by port (``make views-compare``, run record Views). A
-model figure may differ from the block's by 25 ps, and may be optimistic by
-5 ps at most. Every corner passed, on 172 timed inputs and 101 outputs.
+``make views`` compares each func model with the block's own timing at its
+corner, on the same SPEF, port by port (``make views-compare``). A model
+figure may differ from the block's by 25 ps, and may be optimistic by 5 ps at
+most. On the release 1.1 views every corner passed, on 172 timed inputs and
+101 outputs (run record Release 1.1).
 
 ======  =============  =============  ================  =================
 Corner  Setup (ps)     Hold (ps)      Late output (ps)  Early output (ps)
 ======  =============  =============  ================  =================
-slow    -0.1 to +1.6   -0.1 to +0.1   +4.7 to +14.6     -15.2 to +0.1
-typ     -0.1 to +1.8   0.0 to +0.1    +0.3 to +2.7      -8.9 to 0.0
-fast    -0.1 to +2.0   -0.1 to +0.1   +0.2 to +1.9      -8.3 to +0.1
+slow    -0.1 to +1.1   -0.1 to +0.1   +5.2 to +19.4     -0.1 to +0.1
+typ     -0.1 to +1.2   -0.1 to 0.0    +0.2 to +2.9      -0.4 to +0.1
+fast    -0.1 to +1.8   -0.1 to +0.1   +0.3 to +2.2      -0.1 to +0.1
 ======  =============  =============  ================  =================
 
 The differences are the model's figure less the block's, so a positive
@@ -309,7 +328,9 @@ layout tool writes the clock-to-output arcs without the derates, which it
 keeps in the port checks. The views script therefore scales each output's
 early arc by 0.95 and its late arc by the late cell derate (1.113 at slow,
 1.05 otherwise). Nets are derated by 1.05 only, so the slow late arcs are up
-to 15 ps pessimistic.
+to 19.4 ps pessimistic. On the release 1.0 views the early outputs read up
+to 15.2 ps pessimistic at slow (run record Views); on release 1.1 they agree
+within 0.4 ps. Why they moved was not looked into.
 
 The shift models were not compared.
 
@@ -339,13 +360,26 @@ Later changes
 
 A change to the routed block is made in the ECO stage (``make eco``). The
 stage (``flow/balvi_vtx/eco.tcl``) reads the routed database
-``5_route.odb`` and applies the commands listed in
+``5_route.odb``, applies the commands listed in
 ``flow/balvi_vtx/eco_changes.tcl``, or in the file that ``ECO_CHANGES``
-names. It then moves the clock trunk cells that the router reaches by long
-jogs, repairs what misses timing, routes the changes and writes
-``5_eco.odb``, from which ``make finish`` writes the final layout. Its report
-lists every resized, added and removed cell and every rerouted net. The
-closure layout went through this stage with an empty list of commands.
+names, and routes them together with the nets of any violation that the
+routing stage left. It then moves the clock trunk cells that the router
+reaches by long jogs, and routes again each trunk net that steps round a
+supply via in the middle of its run. Next it extracts the layout as sign-off
+does and repairs what misses timing on those parasitics, in at most two
+rounds, each routed and extracted again, until setup meets a margin of
+0.05 ns and hold one of 0.02 ns (hold is repaired to 0.05 ns). The stage
+stops unless its latest routing is clean and every net with a load has
+wires. It writes ``5_eco.odb``, from which ``make finish`` writes the final
+layout, and its report lists every resized, added and removed cell and every
+rerouted net.
+
+The list of commands is empty in release 1.1. The 12 hold pads of release
+1.0, delay cells on pins copied from a sign-off report, are gone, because
+the stage now repairs hold on sign-off's own parasitics. Do not put a pin
+list from a sign-off report into the list. The release 1.1 layout entered
+the repair at +0.300 ns of setup and +0.050 ns of hold, so no round was run
+(run record Release 1.1).
 
 An ECO on the released block is signed off with ``signoff/balvi_vtx_eco.toml``
 (``balvi_vtx-eco``). It includes the block's own configuration, so the limits

@@ -462,7 +462,11 @@ Size
 
 The first synthesis with every register kept gave about 159,900 cells, of
 which 25,835 are flip-flops, with 2.520 mm2 of standard-cell area and 0.870
-mm2 in the 12 SRAM macros. Each lane takes about 37,700 cells.
+mm2 in the 12 SRAM macros. Each lane takes about 37,700 cells. Release 1.1
+synthesizes on the flow platform's standard-cell Liberty, which sign-off
+reads, and gives 157,425 cells, of which 25,835 are flip-flops, with
+2.512 mm2 of standard-cell area (3.382 mm2 with the macros) and about
+37,100 cells in each lane (run record Release 1.1).
 
 ``LANES`` is 4 because four is the smallest count that meets the throughput.
 A 32-track event has 496 pairs and a beat forms at most one pair in each
@@ -480,17 +484,19 @@ Floorplan
 The outline is a 1.5:1 box whose northeast quarter is left to the link
 receiver. The notch is covered by placement and routing blockages on every
 layer, so the core is L-shaped. Starting utilization is the synthesized
-standard-cell area plus the macro area over the L's row area, and it is 62%.
-That needs an L of 3.390 / 0.62 = 5.47 mm2.
+standard-cell area plus the macro area over the L's row area, and its aim is
+62%. On the first synthesis that needed an L of 3.390 / 0.62 = 5.47 mm2. The
+synthesis of release 1.1 (3.382 mm2) starts the L at 61.8%.
 
 Starting utilization is counted on the synthesized netlist, before the scan
 flip-flops are swapped in. The floorplan stage then swaps 25,835 flip-flops
-for their scan twins (0.375 mm2 more) and gives each tied pin a tie cell of
-its own (0.138 mm2), so the floorplan's netlist fills 68.8% of the L with the
-scan flip-flops counted and 71.3% with the tie cells too. The clock tree and
-the repairs add the rest, and the placed design fills the figure that the
-floorplan check reports: 73.4% on the first full pass and 73.3% on the
-closure run (run records First full pass and Closure).
+for their scan twins and gives each tied pin a tie cell of its own. In
+release 1.0 the scan twins added 0.375 mm2 and the tie cells 0.138 mm2, so
+the floorplan's netlist filled 68.8% of the L with the scan flip-flops
+counted and 71.3% with the tie cells too. The clock tree and the repairs add
+the rest, and the placed design fills the figure that the floorplan check
+reports: 73.4% on the first full pass and 73.3% on the closure run (run
+records First full pass and Closure).
 
 =====================  ==========================
 Item                   Size
@@ -516,16 +522,17 @@ the regions are released before timing repair.
 ==============  ==========  =============  ================
 Region          Row area    Cells placed   Starting density
 ==============  ==========  =============  ================
-Lane 0          1.099 mm2   37,765         64.0%
-Lane 1          1.093 mm2   37,796         64.3%
-Lane 2          1.094 mm2   37,634         64.1%
-Lane 3          1.091 mm2   37,632         64.3%
-Southwest       1.098 mm2   about 8,900    53.0%
-Whole L         5.476 mm2   159,894        61.9%
+Lane 0          1.099 mm2   37,087         63.8%
+Lane 1          1.093 mm2   37,083         64.1%
+Lane 2          1.094 mm2   37,076         64.0%
+Lane 3          1.091 mm2   37,081         64.1%
+Southwest       1.098 mm2   about 9,100    53.0%
+Whole L         5.476 mm2   157,425        61.8%
 ==============  ==========  =============  ================
 
 No region starts above 66%. The densities count the macros of each region,
-and the floorplan stage prints them.
+and the floorplan stage prints them. The figures are those of release 1.1
+(run record Release 1.1).
 
 Each lane's two tables form one row along an outer die edge or along the
 boundary between the two lanes of its arm, with their pins facing the lane.
@@ -540,6 +547,13 @@ of the two rows carries a full placement blockage. Track pins
 are on the west edge. Candidate, AHB, clock, reset and test pins are on the
 south edge. The notch edges carry no pins.
 
+The slivers of core beside and between the tables of a row are closed to
+vertical wires. In the rows of lanes 1 and 2, which lie between two lanes,
+the gap between the two tables leaves a Metal4 corridor of 4.80 um (ten
+tracks) open in its middle, so that clock trunk nets can cross the row
+there. In release 1.1 the corridors run from 802.08 to 806.88 um in lane 1's
+row and from 2538.24 to 2543.04 um in lane 2's.
+
 Signals are routed on Metal1 to Metal5. The grid uses Metal1 rails and
 TopMetal1 vertical straps (4 um wide, 75.6 um pitch), which are the block's
 supply pins. Metal5 straps run only over the SRAMs, where they cross the
@@ -547,11 +561,27 @@ macros' Metal4 supply pins, because Metal5 straps in the core would run
 parallel to the Metal1 rails and join them nowhere. TopMetal2 is left to the
 chip.
 
+Before the clock tree is built, each placement region (``lane_0`` to
+``lane_3`` and the southwest quarter) gets a ``clk`` root buffer of its own
+(``sg13g2_buf_16``), placed at the middle of the region's ``clk`` sinks and
+driving every one of them. The tree builder keeps these roots, builds each
+region's tree below its own and balances the five trees, so no net of the
+tree crosses the table row between two lanes. On sign-off's extraction the
+release 1.0 tree spread the ``clk`` registers over 0.715 ns at slow (run
+record Release 1.1). Its tree builder had clustered sinks from both sides of a
+row, and such nets went round the row's inner end, up to 1,600 um out of
+their way with many Metal4-Metal5 jogs, in front of the latest registers
+(run record Release 1.1). On sign-off's extraction of the release 1.1 layout
+the ``clk`` registers spread over 0.283 ns at slow, 0.197 ns at typ and
+0.164 ns at fast (run record Release 1.1).
+
 Each SRAM's read data goes straight into a register at the macro's pins, and
 the macro gives its read data about 5.9 ns after its clock at the derated
 slow corner. The clock tree stage therefore clocks every macro ahead of its
 read registers: after the tree is built, each buffer that clocks only macros
 is taken out and its macro pins move to the net that fed it, twice over,
-within the fanout limit of 8. On the closure run the macros lead their
-earliest read registers by 0.27 to 0.46 ns (run record Closure). The clock
-skew limit of 0.6 ns applies among the registers.
+within the fanout limit of 8. On sign-off's extraction of the release 1.1
+layout the macro read clocks lead their earliest read registers by 0.177 to
+0.352 ns at slow, 0.105 to 0.205 ns at typ and 0.062 to 0.132 ns at fast
+(run record Release 1.1). The clock skew limit of 0.6 ns applies among the
+registers.
