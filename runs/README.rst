@@ -27,6 +27,13 @@ Views                 33deac7     Timing models, abstract and SDC of each corner
                                   and mode, compared with the block's own timing
 Chip-top trial        33deac7     The abstract and a stand-in in the notch of a
                                   small chip top
+Extraction            33deac7     The flow's, sign-off's and the views'
+correlation                       extraction against the LEF, term by term; the
+                                  views equal sign-off
+Release 1.1           e9fdbff     Region clock roots, sign-off's extraction in
+                                  the flow and the checks; ``clk`` skew 0.283 ns
+                                  on sign-off's extraction; ``SIGNOFF PASS``,
+                                  release 1.1
 ====================  ==========  ==================================================
 
 Run table
@@ -65,6 +72,8 @@ Closure, SRAM clocks and   9bd0054     Sign-off,       not kept   not kept  -0.0
 Metal3 at 30%                          stopped at
                                        ``slack``
 Closure, hold pads         33deac7     Sign-off        +0.281     0         +0.031     0         0        3.247
+(``--record``)
+Release 1.1               e9fdbff      Sign-off        +0.300     0         +0.080     0         0        3.231
 (``--record``)
 =========================  ==========  ==============  =========  ========  =========  ========  =======  =========
 
