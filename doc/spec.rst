@@ -565,8 +565,9 @@ Before the clock tree is built, each placement region (``lane_0`` to
 ``lane_3`` and the southwest quarter) gets a ``clk`` root buffer of its own
 (``sg13g2_buf_16``), placed at the middle of the region's ``clk`` sinks and
 driving every one of them. The tree builder keeps these roots, builds each
-region's tree below its own and balances the five trees, so no net of the
-tree crosses the table row between two lanes. On sign-off's extraction the
+region's tree below its own and balances the five trees, so no net below a
+root serves sinks on both sides of the table row between two lanes; only the
+arms that feed the roots cross the rows. On sign-off's extraction the
 release 1.0 tree spread the ``clk`` registers over 0.715 ns at slow (run
 record Release 1.1). Its tree builder had clustered sinks from both sides of a
 row, and such nets went round the row's inner end, up to 1,600 um out of
