@@ -4,7 +4,7 @@ Design review
 Two reviews of the plan found the faults below, each with a failing case.
 The plan was changed as stated, and every finding is covered by a testbench
 run, an assertion or a flow run. Run names are the testbench's ``+test=``
-names (see :doc:`verification`).
+names (see Verification, section Runs).
 
 First review
 ------------

@@ -6,7 +6,7 @@ domain and sends vertex candidates on a second valid/ready port in the same
 domain. You configure it, load its tables and read its counters through an
 AHB-Lite slave on ``hclk``, which is asynchronous to ``clk``. The scan ports
 are used only in the shift mode. The behaviour behind the ports, the number
-formats and the cycle counts are in the specification (:doc:`spec`).
+formats and the cycle counts are in the Balvi-VTX specification.
 
 Ports
 -----

@@ -15,7 +15,7 @@ derated slow corner. The core clock ``clk`` runs at 150.3 MHz (6.652 ns, the
 40.08 MHz and is asynchronous to ``clk``.
 
 The ports and registers are listed in the interface description
-(:doc:`interface`). This document gives the behaviour, the number formats and
+(Balvi-VTX interface). This document gives the behaviour, the number formats and
 the cycle counts that the reference model and the testbench use.
 
 Parameters
