@@ -73,7 +73,7 @@ Metal3 at 30%                          stopped at
                                        ``slack``
 Closure, hold pads         33deac7     Sign-off        +0.281     0         +0.031     0         0        3.247
 (``--record``)
-Release 1.1               e9fdbff      Sign-off        +0.300     0         +0.080     0         0        3.231
+Release 1.1                e9fdbff     Sign-off        +0.300     0         +0.080     0         0        3.231
 (``--record``)
 =========================  ==========  ==============  =========  ========  =========  ========  =======  =========
 
