@@ -34,6 +34,8 @@ Release 1.1           e9fdbff     Region clock roots, sign-off's extraction in
                                   the flow and the checks; ``clk`` skew 0.283 ns
                                   on sign-off's extraction; ``SIGNOFF PASS``,
                                   release 1.1
+Release 1.1 slack     e9fdbff     Sign-off's worst 100 setup and hold endpoints
+comparison                        against the flow's (generated)
 ====================  ==========  ==================================================
 
 Run table

@@ -263,8 +263,8 @@ Flow against sign-off
 
 ``make slack-compare``, which ``make signoff`` runs, timed sign-off's worst
 100 setup endpoints (mode func, slow) and worst 100 hold endpoints (fast)
-again in the flow on the same SPEF (file
-``release_1_1_slack_compare.rst``, written by the target):
+again in the flow on the same SPEF. The target's full table, endpoint by
+endpoint, is kept as the run record Release 1.1 slack comparison:
 
 =====  ==========  ==================  ===============  =================
 Check  Endpoints   Largest difference  Mean absolute    Mean signed
