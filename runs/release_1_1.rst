@@ -254,9 +254,10 @@ setup and +0.050 ns of hold on sign-off's parasitics, over its margins of
 0.05 and 0.02 ns, so it ran no round. Its +0.050 ns is a scan hop
 (``g_lane[1]`` mass root to ``u_bcast.lane_payload[47]``, pin ``SCD``) that
 the flow times with ``scan_en`` free; sign-off times scan hops in its shift
-mode, where its worst hold is +0.080 ns. The hold misses of release 1.0 in
-lane 2's key divider are gone: stage 11's ``divisor[25]`` now holds
-+0.225 ns at fast, and the divider's worst in lane 2 is +0.123 ns.
+mode, where its worst hold is +0.080 ns. The tight hold paths of release 1.0
+in lane 2's key divider, +0.031 ns with the hand-placed pads, are gone: stage
+11's ``divisor[25]`` now holds +0.225 ns at fast without a pad, and the
+divider's worst endpoint in lane 2 holds +0.123 ns.
 
 Flow against sign-off
 ---------------------
@@ -284,7 +285,9 @@ Worst paths
 From sign-off's reports of this run (``timing/func/slow_1p08V_125C/setup.rpt``
 and ``timing/func/fast_1p32V_m40C/hold.rpt``), summed up by
 ``scripts/worst_paths.py``. Launch and capture are the clock arrivals at the
-two ends, late and early derated as sign-off times them.
+two ends, late and early derated as sign-off times them, so a macro that the
+clock check finds ahead of its read register (late arrivals at both ends)
+can show a later launch than capture here.
 
 ======  =================================================  =====================================================  =====  ======  =======
 Slack   Start                                              End                                                    Cells  Launch  Capture
@@ -310,8 +313,10 @@ Slack   Start                                              End                  
 ======  =================================================  =====================================================  =====  ======  =======
 
 Setup is now bound by the event buffer's read path (the SRAM's 5.9 ns from
-clock to data); the multiplier and divider cones of release 1.0 have more
-than 0.37 ns. The worst hold paths are the inputs of the tables, whose clocks
+clock to data). Every endpoint whose path does not start at a macro has
++0.49 ns or more (the first, from the input ``cand_ready``, +0.496 ns), and
+the multiplier and divider cones that bound release 1.0 have +0.57 ns or
+more. The worst hold paths are the inputs of the tables, whose clocks
 the tree stage brings ahead of their registers, and scan hops between lanes
 and the broadcast unit. Their margin is +0.080 ns.
 
