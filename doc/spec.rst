@@ -586,3 +586,72 @@ layout the macro read clocks lead their earliest read registers by 0.177 to
 0.352 ns at slow, 0.105 to 0.205 ns at typ and 0.062 to 0.132 ns at fast
 (run record Release 1.1). The clock skew limit of 0.6 ns applies among the
 registers.
+
+Spare cells
+-----------
+
+A logic fix found after tape-out is cheapest as a change of the metal layers
+alone, so the base layers carry spare cells in clusters spread over the whole
+core. A change rewires cells that are already placed and adds none, so a
+cluster holds every kind of cell that a small fix needs, a strong buffer for a
+long net, delay cells for hold, a diode for antenna repair and a register.
+
+======================  ========================  ===================================
+Role                    Cell                      Held pins
+======================  ========================  ===================================
+``nand_0``, ``nand_1``  ``sg13g2_nand2_1``        A, B high
+``nor_0``, ``nor_1``    ``sg13g2_nor2_1``         A, B low
+``inverter_0``, ``_1``  ``sg13g2_inv_1``          A low
+``mux``                 ``sg13g2_mux2_1``         A0, A1, S low
+``aoi``                 ``sg13g2_a21oi_1``        A1, A2, B1 high
+``oai``                 ``sg13g2_o21ai_1``        A1, A2, B1 low
+``buffer``              ``sg13g2_buf_8``          A low
+``delay_0``             ``sg13g2_dlygate4sd3_1``  A low
+``delay_1``             ``sg13g2_dlygate4sd1_1``  A low
+``diode``               ``sg13g2_antennanp``      none (A is free)
+``flop``                ``sg13g2_sdfrbp_1``       D low, RESET_B high
+``tie_high``            ``sg13g2_tiehi``          drives eight pins
+``tie_low_0``, ``_1``   ``sg13g2_tielo``          drive eight pins each
+======================  ========================  ===================================
+
+Every gate output and the diode's pin are left unconnected. A tie serves at
+most eight pins of its own cluster, because the cells' fanout limit is 8. The
+buffer is there for a long new net: at the slow corner its output slew is
+0.26 ns into 0.31 pF (the kit's Liberty), a load that a millimetre of signal
+wire stays under. The delay cells let a change mend hold, since it can add no
+cell. At the fast corner with a light load they give 0.24 to 0.35 ns
+(``delay_0``) and 0.08 to 0.16 ns (``delay_1``).
+
+The flop is a scan flop with a reset. Its clock pin is on the tree of its
+region, and its scan input and output are stitched into a chain of its clock
+when the cluster is placed. A change reconnects only its D, RESET_B, Q and
+Q_N pins, so a register that a change adds is balanced and scanned like every
+other. Its clock is that of the registers around it: clusters among the
+fabric registers carry ``hclk`` flops, the rest ``clk`` flops.
+
+A cluster is 64 sites wide and two rows tall (30.72 x 7.56 um), with the
+flop, the buffer and the multiplexer in its lower row. Its cells are named
+``spare_NNN_ROLE`` and its tie nets ``spare_NNN_high_tie``,
+``spare_NNN_low_0_tie`` and ``spare_NNN_low_1_tie``, where ``NNN`` is the
+cluster number.
+
+The clusters are placed after timing-driven global placement and fixed
+there. They stand on a staggered lattice, 240 um apart along a lattice row
+and 120 um between rows, whose Manhattan cover radius is 120 um. A lattice
+point with no register within 135 um gets no cluster, and a cluster is
+added at every register still farther than 135 um from a cluster of its
+clock. No cluster stands within 20 um of a macro, so that the read registers
+at the macro pins keep their place. Spare gates and ties are kept out of
+timing repair, hold repair and sizing. The flops stay free, because the
+clock tree, the scan enable tree and hold repair on the chains must
+reconnect their pins.
+
+==============================================  ===================
+Rule                                            Limit
+==============================================  ===================
+Register to nearest cluster of its clock        150 um at most
+(Manhattan, to the cluster's centre)
+Spare area over the standard-cell area          1% to 2%
+==============================================  ===================
+
+The floorplan check measures both on the final layout.
