@@ -94,11 +94,15 @@ set eco_rounds 2
 # their row and rows up or down, in up to this many rounds of moves and routing
 set trunk_access_sites 40
 set trunk_access_rows 2
-set trunk_access_rounds 3
+set trunk_access_rounds 5
 # Narrow trunk pieces this far from every pin are jogs in a run, fenced by this half width and half
 # height on their layer while their net is routed again
 set trunk_fence_reach 3.0
 set trunk_fence_size {1.5 1.2}
+# A net's jogs within this reach of each other share one fence, stretched this far for each round
+# in which the jog came back
+set trunk_fence_join 12.0
+set trunk_fence_step 8.0
 
 # Clock tree
 set cts_cluster_size 8

@@ -364,11 +364,45 @@ proc trunk_access_mark {name y x0 x1 new_y} {
 }
 
 # Move trunk cells behind long pin access and route their nets again
+# Fence boxes of a net's jogs. A jog that the router only slid a few tracks along from an earlier
+# fence gets one box over both, stretched by the fence step on each side for every time it slid,
+# since otherwise it moves one track a round.
+proc trunk_fence_boxes {spots} {
+  lassign $::trunk_fence_size half_x half_y
+  set groups {}
+  foreach spot [lsort -unique $spots] {
+    lassign $spot layer x y
+    set joined 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] group_layer x0 y0 x1 y1 count
+      if {$group_layer eq $layer && $x >= $x0 - $::trunk_fence_join && $x <= $x1 + $::trunk_fence_join \
+          && $y >= $y0 - $::trunk_fence_join && $y <= $y1 + $::trunk_fence_join} {
+        lset groups $i [list $layer [expr {min($x0, $x)}] [expr {min($y0, $y)}] [expr {max($x1, $x)}] [expr {max($y1, $y)}] [incr count]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend groups [list $layer $x $y $x $y 1]
+    }
+  }
+  set boxes {}
+  foreach group $groups {
+    lassign $group layer x0 y0 x1 y1 count
+    set stretch_x [expr {$x1 - $x0 >= $y1 - $y0 ? ($count - 1) * $::trunk_fence_step : 0.0}]
+    set stretch_y [expr {$x1 - $x0 < $y1 - $y0 ? ($count - 1) * $::trunk_fence_step : 0.0}]
+    lappend boxes [list $layer [expr {$x0 - $half_x - $stretch_x}] [expr {$y0 - $half_y - $stretch_y}] \
+      [expr {$x1 + $half_x + $stretch_x}] [expr {$y1 + $half_y + $stretch_y}]]
+  }
+  return $boxes
+}
+
 proc trunk_access_eco {} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set file [report_path 5_eco.trunk_access.rpt]
   set out [open $file w]
+  set ::trunk_fences_seen [dict create]
   puts $out "Clock trunk pin access"
   puts $out [format "allowance %.2f um past the pin, landings on Metal4 kept %.2f um from other trunk wire" $::access_max $::trunk_spacing]
   puts $out "cells move by whole sites, at most $::trunk_access_sites sites along the row and $::trunk_access_rows rows up or down"
@@ -481,16 +515,22 @@ proc trunk_access_eco {} {
       break
     }
 
-    # Fence the jogs, and move the cells inside an incremental route
+    # Fence the jogs, and move the cells inside an incremental route. A net routed again keeps the
+    # fences of its earlier rounds too, since without them its old jogs came back.
     set obstructions {}
     foreach fence $fences {
       lassign $fence net layer x y
-      lassign $::trunk_fence_size half_x half_y
-      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu [expr {$x - $half_x}]] \
-        [dbu [expr {$y - $half_y}]] [dbu [expr {$x + $half_x}]] [dbu [expr {$y + $half_y}]]]
-      set line [format "%s: fence on %s round (%.2f, %.2f)" [$net getName] $layer $x $y]
-      flow_log "trunk access $line"
-      puts $out "    $line"
+      dict lappend ::trunk_fences_seen [$net getName] [list $layer $x $y]
+    }
+    set fenced_nets [lsort -unique [lmap fence $fences {[lindex $fence 0] getName}]]
+    foreach name $fenced_nets {
+      foreach box [trunk_fence_boxes [dict get $::trunk_fences_seen $name]] {
+        lassign $box layer x0 y0 x1 y1
+        lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]]
+        set line [format "%s: fence on %s over (%.2f, %.2f) to (%.2f, %.2f)" $name $layer $x0 $y0 $x1 $y1]
+        flow_log "trunk access $line"
+        puts $out "    $line"
+      }
     }
     global_route -start_incremental
     puts $out "  moves (cell, master, from, to, sites, rows, landing tracks x um, signal shapes beside them)"
