@@ -73,6 +73,19 @@ set row_corner_depth 60.0
 # Width of the clock corridor through the gap between two tables, ten Metal4 tracks
 set table_gap_corridor 4.80
 
+# Spare cells
+# Clusters stand on a staggered lattice, 240 um apart along a lattice row and 120 um between rows,
+# whose Manhattan cover radius is 120 um. A cluster is added at each register still farther than
+# 135 um from a cluster of its clock. Registers move little after global placement, and the
+# floorplan check allows 150 um on the final layout.
+set spare_pitch 240.0
+set spare_cover_radius 135.0
+set spare_distance_max 150.0
+set spare_area_min 0.01
+set spare_area_max 0.02
+set spare_macro_keepout 20.0
+set spare_search_reach 100.0
+
 # Placement
 set place_density 0.80
 set scan_chain_max 1000

@@ -4,6 +4,7 @@ set ::env(STAGE_INPUT) 2_floorplan
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/../lib/pins.tcl
 source $flow_dir/../lib/sram_registers.tcl
+source $flow_dir/../lib/spares.tcl
 set_routing_layers -signal $min_route_layer-$max_route_layer
 foreach {layer adjustment} $place_route_adjustment {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -25,6 +26,11 @@ global_placement -density $place_density -timing_driven -routability_driven
 foreach register $read_registers {
   $register setPlacementStatus PLACED
 }
+
+# Fix the spare clusters among the placed registers and chain their flops
+insert_spare_clusters
+chain_spare_flops
+hold_spare_gates
 
 # Release the lane regions once the lanes have settled, so that repair and clock buffers, which
 # join no region, may stand inside the lanes next to their loads
