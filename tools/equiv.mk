@@ -7,6 +7,9 @@ EQUIV_SYNTH = $(BUILD_DIR)/1_synth.v
 EQUIV_LIBS = $(sort $(wildcard $(KIT_DIR)/*slow*.lib))
 NETLIST ?= $(firstword $(wildcard $(BUILD_DIR)/6_final.v) \
   $(if $(wildcard $(BUILD_DIR)/3_place.odb),$(EQUIV_DIR)/net/3_place.v) $(EQUIV_SYNTH))
+# Used spare flops and the registers that a change adds, as SPARE=REGISTER pairs
+EQUIV_PAIRS ?=
+export EQUIV_PAIRS
 EQUIV_TIME = /usr/bin/time -q -f "%e s, %M KB" -o $(abspath $(EQUIV_DIR))/$(1).time
 
 .PHONY: equiv

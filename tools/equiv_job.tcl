@@ -41,6 +41,65 @@ if {$kind eq "netlist"} {
   copy_without_scan_out $golden [file join $run_dir in golden.v]
 }
 
+# Flop instance names of a netlist
+proc flop_names {file} {
+  set in [open $file r]
+  set text [read $in]
+  close $in
+  set names {}
+  foreach {all name} [regexp -all -inline -line {^\s*sg13g2_s?df\w*\s+(\\\S+|\S+)\s*\(} $text] {
+    lappend names [string trimleft $name \\]
+  }
+  return $names
+}
+
+# Give a used spare flop the name of the register that a change adds, so that the two pair
+proc rename_instances {file pairs} {
+  set in [open $file r]
+  set text [read $in]
+  close $in
+  foreach pair $pairs {
+    lassign [split $pair =] spare register
+    set replacement "\\1\\\\[string map {\\ \\\\ & \\&} $register] \\2"
+    set count [regsub -all -line "^(\\s*sg13g2_\\w+\\s+)[string map {. \\.} $spare](\\s*\\()" $text $replacement text]
+    if {$count != 1} {
+      puts "equiv: ERROR: spare $spare found $count times in $file"
+      exit 1
+    }
+    puts "equiv: $spare takes the name $register"
+  }
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
+
+# A flop of the layout that synthesis lacks must be a spare
+if {$kind eq "netlist"} {
+  set pairs [expr {[info exists ::env(EQUIV_PAIRS)] ? $::env(EQUIV_PAIRS) : {}}]
+  rename_instances [file join $run_dir in net.v] $pairs
+  set golden_flops [flop_names [file join $run_dir in golden.v]]
+  foreach name $golden_flops {
+    set in_golden($name) 1
+  }
+  set spares 0
+  set strangers {}
+  foreach name [flop_names [file join $run_dir in net.v]] {
+    if {[info exists in_golden($name)]} {
+      continue
+    }
+    if {[regexp {^spare_\d+_flop$} $name]} {
+      incr spares
+    } else {
+      lappend strangers $name
+    }
+  }
+  if {[llength $strangers] > 0} {
+    puts "equiv: ERROR: [llength $strangers] flops of $netlist are neither in $golden nor spares: [lrange $strangers 0 4]"
+    exit 1
+  }
+  puts "equiv: [llength $golden_flops] flops of $golden, and $spares spare flops taken as spares"
+}
+
 proc quoted {items} {
   return "\[[join [lmap item $items {format '%s' $item}] {, }]\]"
 }
@@ -67,6 +126,7 @@ if {$kind eq "rtl"} {
   puts $job {hints: ['in/stages']}
 } else {
   puts $job "mode: strict"
+  puts $job "unread: spare"
 }
 puts $job {clock: ['clk', 'hclk']}
 puts $job "control_rule: off"
