@@ -114,10 +114,29 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ -rd lefs="$(MERGE_LEFS)" -rd gds="$(MERGE_GDS)" \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -r scripts/merge_gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
-# Floorplan and scan targets on the placed design
+# Floorplan, spare and scan check on the final layout
 PLACED_DEF ?= $(BUILD_DIR)/3_place.def
-check-floorplan: $(BUILD_DIR)/3_place.odb
-	CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+FINAL_DEF ?= $(BUILD_DIR)/6_final.def
+SPARES_IN_USE ?=
+check-floorplan: $(BUILD_DIR)/6_final.odb
+	CHECK_DEF=$(FINAL_DEF) SPARES_IN_USE="$(SPARES_IN_USE)" $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
+
+# See the check fail on a final layout that lost one region's spares, and on a layout without wires
+.PHONY: floorplan-faults
+floorplan-faults: $(BUILD_DIR)/6_final.odb
+	@if CHECK_DEF=$(FINAL_DEF) CHECK_FAULT=remove_spares:lane_3 $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/floorplan_fault_spares.log 2>&1; then \
+	  echo "floorplan: ERROR: the check passed a layout without lane_3's spares"; exit 1; fi
+	@grep -q "^FAIL  spare_distance" $(BUILD_DIR)/reports/floorplan_fault_spares.log || \
+	  { echo "floorplan: ERROR: the check failed the layout without lane_3's spares, but not on spare_distance"; exit 1; }
+	@grep "^FAIL  spare_distance" $(BUILD_DIR)/reports/floorplan_fault_spares.log
+	@if CHECK_DEF=$(PLACED_DEF) $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(BUILD_DIR)/reports/floorplan_fault_wires.log 2>&1; then \
+	  echo "floorplan: ERROR: the check passed the placed layout, which has no wires"; exit 1; fi
+	@grep -q "^FAIL  signal_wires .*no routed wire" $(BUILD_DIR)/reports/floorplan_fault_wires.log || \
+	  { echo "floorplan: ERROR: the check failed the placed layout, but not on signal_wires"; exit 1; }
+	@grep "^FAIL  signal_wires" $(BUILD_DIR)/reports/floorplan_fault_wires.log
+	@echo "floorplan: both bad layouts failed for their own fault"
 
 # Supply feed points for sign-off's IR drop check, from the floorplan's grid (committed)
 power-sources: $(BUILD_DIR)/2_floorplan.odb
@@ -135,7 +154,7 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-project-checks: check-floorplan clock-report trunk-report sram-paths scan-sim reset-sim equiv
+project-checks: check-floorplan floorplan-faults clock-report trunk-report sram-paths scan-sim reset-sim equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off
 # checks beside the project's own. Sign-off's routing check is left to make signoff: it takes over

@@ -5,6 +5,7 @@ source $flow_dir/config.tcl
 source $flow_dir/../lib/common.tcl
 source $flow_dir/../lib/geometry.tcl
 source $flow_dir/../lib/design.tcl
+source $flow_dir/../lib/spares.tcl
 geometry_init
 
 set def_file $::env(CHECK_DEF)
@@ -17,6 +18,22 @@ read_def $def_file
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 puts "check: $def_file"
+
+# Remove the spares of one region, to see the spare items fail
+if {[info exists ::env(CHECK_FAULT)] && $::env(CHECK_FAULT) ne ""} {
+  if {![regexp {^remove_spares:(\w+)$} $::env(CHECK_FAULT) -> fault_region] || ![dict exists $::regions $fault_region]} {
+    puts "check: ERROR: unknown fault '$::env(CHECK_FAULT)'"
+    exit 1
+  }
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[is_spare $inst] && [region_of_point {*}[inst_center $inst]] eq $fault_region} {
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+  }
+  puts "check: fault: $removed spare cells of region $fault_region removed"
+}
 
 set failures 0
 proc verdict {name ok detail} {
@@ -259,7 +276,8 @@ while {[gets $fp line] >= 0} {
   }
 }
 close $fp
-verdict signal_wires [expr {$wire_faults == 0}] "$wire_segments segments, $wire_faults above Metal5 or in the notch"
+verdict signal_wires [expr {$wire_faults == 0 && $wire_segments > 0}] \
+  "$wire_segments segments, $wire_faults above Metal5 or in the notch[expr {$wire_segments ? {} : {; the layout has no routed wire}}]"
 
 # Scan chains from each scan input to its scan output
 proc scan_loads {net} {
@@ -343,6 +361,155 @@ foreach bterm [$block getBTerms] {
   lappend lengths [llength $members]
   incr chained [llength $members]
 }
+
+# Spare clusters: complete, held on their own ties, free unless a change uses them
+set allowed_in_use [expr {[info exists ::env(SPARES_IN_USE)] ? $::env(SPARES_IN_USE) : {}}]
+set clusters [dict create]
+set spare_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [master_name $inst]
+  if {[is_macro $inst] || [string match {sg13g2_fill*} $master] || [string match {sg13g2_decap*} $master]} {
+    continue
+  }
+  set area [box_area [box_um [$inst getBBox]]]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> digits role]} {
+    set index [scan $digits %d]
+    dict set clusters $index $role $inst
+    set spare_area [expr {$spare_area + $area}]
+  }
+}
+set cluster_faults {}
+set in_use {}
+set roles [dict create]
+foreach {role master row} $spare_cells {
+  dict set roles $role $master
+}
+proc tie_of {iterm} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  set driver [net_driver $net]
+  if {$driver eq "NULL" || [string match "*BTerm*" $driver]} {
+    return ""
+  }
+  return [[$driver getInst] getName]
+}
+dict for {index cells} $clusters {
+  dict for {role master} $roles {
+    if {![dict exists $cells $role]} {
+      lappend cluster_faults "cluster $index lacks its $role"
+      continue
+    }
+    set inst [dict get $cells $role]
+    if {[master_name $inst] ne $master} {
+      lappend cluster_faults "[$inst getName] is [master_name $inst], not $master"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      lappend cluster_faults "[$inst getName] is not fixed"
+    }
+  }
+  foreach {tie pins} $spare_ties {
+    foreach pin $pins {
+      lassign [split $pin /] role pin_name
+      if {![dict exists $cells $role]} {
+        continue
+      }
+      set inst [dict get $cells $role]
+      if {[tie_of [$inst findITerm $pin_name]] ne [spare_name $index $tie]} {
+        lappend in_use [$inst getName]
+      }
+    }
+  }
+  dict for {role inst} $cells {
+    if {[is_flop $inst] || [string match tie_* $role]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set signal [expr {[[$iterm getMTerm] getSigType] ni {POWER GROUND}}]
+      if {$signal && ([$iterm isOutputSignal] || $role eq "diode") && [$iterm getNet] ne "NULL"} {
+        lappend in_use [$inst getName]
+      }
+    }
+  }
+  if {[dict exists $cells flop]} {
+    set flop [dict get $cells flop]
+    if {[flop_domain $flop] eq ""} {
+      lappend cluster_faults "[$flop getName] is on no clock"
+    }
+    set q_net [[$flop findITerm Q] getNet]
+    if {$q_net eq "NULL" || [llength [scan_loads $q_net]] != 1} {
+      lappend cluster_faults "[$flop getName] drives no single scan input"
+    }
+  }
+}
+set in_use [lsort -unique $in_use]
+set unexpected {}
+foreach name $in_use {
+  if {$name ni $allowed_in_use} {
+    lappend unexpected $name
+  }
+}
+verdict spare_clusters [expr {[dict size $clusters] > 0 && [llength $cluster_faults] == 0}] \
+  "[dict size $clusters] clusters of [dict size $roles] cells; [join [lrange $cluster_faults 0 5] {; }]"
+verdict spare_ties [expr {[llength $unexpected] == 0}] \
+  "[llength $in_use] spare cells in use, [llength $allowed_in_use] allowed; unexpected: [lrange $unexpected 0 5]"
+
+# Spare area against the standard-cell area
+set share [expr {$cell_area > 0 ? $spare_area / $cell_area : 0}]
+verdict spare_area [expr {$share >= $spare_area_min && $share <= $spare_area_max}] \
+  [format "%.0f um2 of %.0f um2 of standard cells, %.2f%% (limits %.0f%% to %.0f%%)" $spare_area $cell_area \
+  [expr {100 * $share}] [expr {100 * $spare_area_min}] [expr {100 * $spare_area_max}]]
+
+# Distance from each register to the nearest cluster whose flop shares its clock
+set centres {}
+dict for {index cells} $clusters {
+  if {![dict exists $cells flop]} {
+    continue
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {role inst} $cells {
+    lassign [inst_center $inst] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [dict size $cells]
+  lappend centres [list $index [expr {$sum_x / $count}] [expr {$sum_y / $count}] [flop_domain [dict get $cells flop]]]
+}
+set worst 0.0
+set worst_register ""
+set unit_worst [dict create]
+set unit_clusters [dict create]
+set registers 0
+foreach inst [$block getInsts] {
+  if {![is_flop $inst] || [is_spare $inst]} {
+    continue
+  }
+  incr registers
+  lassign [inst_center $inst] x y
+  lassign [nearest_cluster $x $y $centres [flop_domain $inst]] index distance
+  set unit [unit_of [$inst getName]]
+  if {![dict exists $unit_worst $unit] || $distance > [dict get $unit_worst $unit]} {
+    dict set unit_worst $unit $distance
+  }
+  if {$index >= 0} {
+    dict set unit_clusters $unit $index 1
+  }
+  if {$distance > $worst} {
+    set worst $distance
+    set worst_register [$inst getName]
+  }
+}
+foreach unit [lsort [dict keys $unit_worst]] {
+  set served [expr {[dict exists $unit_clusters $unit] ? [dict size [dict get $unit_clusters $unit]] : 0}]
+  puts [format "      spares for %-10s %3d clusters nearest its registers, farthest register %.1f um" $unit $served [dict get $unit_worst $unit]]
+}
+verdict spare_distance [expr {$registers > 0 && $worst <= $spare_distance_max}] \
+  [format "farthest of %d registers %.1f um from a cluster of its clock (limit %.0f um): %s" $registers $worst $spare_distance_max $worst_register]
+
 set flops 0
 set plain 0
 foreach inst [$block getInsts] {
