@@ -39,20 +39,68 @@ views: $(BUILD_DIR)/6_final.gds
 	if [ $$status -ne 0 ]; then echo "views: written, but a check above failed"; fi; \
 	exit $$status
 
-# Each functional model against the block's own timing at its corner
-define compare_corner
-	@set -o pipefail; VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_OPTIMISM=$(COMPARE_OPTIMISM) \
-	  COMPARE_FIGURES=$(BUILD_DIR)/reports/views_func_$(1).ports.txt \
-	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(BUILD_DIR)/reports/views_compare_$(1).log scripts/views_compare.tcl \
-	  | sed -n '/^\[compare\]/p' | tee $(BUILD_DIR)/reports/views_compare_$(1).rpt
+# Each model against the block's own timing at its corner, in both modes
+# The views run writes the block's func figures, and the shift figures are written here first, each
+# in a session of its corner. Every comparison runs even if one fails, and the table at the end has
+# a row for each corner and mode.
+REPORTS := $(BUILD_DIR)/reports
+define block_figures
+	rm -f $(REPORTS)/views_shift_$(1).ports.txt; \
+	COMPARE_STEP=block VIEW_MODE=shift VIEW_CORNER=$(1) VIEWS_DIR=$(VIEWS) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(REPORTS)/views_block_shift_$(1).log scripts/views_compare.tcl \
+	  | sed -n '/^\[compare\]/p' || status=1; \
+
+endef
+
+define compare_model
+	echo "views-compare: $(1) model at $(2)"; \
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEWS_DIR=$(VIEWS) COMPARE_TOLERANCE=$(COMPARE_TOLERANCE) COMPARE_OPTIMISM=$(COMPARE_OPTIMISM) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(REPORTS)/views_compare_$(1)_$(2).log scripts/views_compare.tcl \
+	  | sed -n '/^\[compare\]/p' > $(REPORTS)/views_compare_$(1)_$(2).rpt || status=1; \
+	grep -v -E '[+-][0-9.]+(  \(false in the mode\))?$$' $(REPORTS)/views_compare_$(1)_$(2).rpt | grep -v ' row '; \
+	grep -q '^\[compare\] row' $(REPORTS)/views_compare_$(1)_$(2).rpt || printf '[compare] row %-5s %-6s no result\n' $(2) $(1) >> $(REPORTS)/views_compare_$(1)_$(2).rpt; \
 
 endef
 
 views-compare:
-	$(foreach corner,$(VIEW_CORNERS),$(call compare_corner,$(corner)))
+	@mkdir -p $(REPORTS)
+	@set -o pipefail; status=0; \
+	$(foreach corner,$(VIEW_CORNERS),$(call block_figures,$(corner))) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call compare_model,$(mode),$(corner)))) \
+	{ printf '%-5s %-6s %6s %7s %7s  %-16s %-16s %-16s %-16s %7s  %s\n' Corner Mode Inputs Outputs Untimed \
+	    'Setup (ps)' 'Hold (ps)' 'Late out (ps)' 'Early out (ps)' Largest Result; \
+	  cat $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(REPORTS)/views_compare_$(mode)_$(corner).rpt)) \
+	    | sed -n 's/^\[compare\] row //p'; } | tee $(REPORTS)/views_compare.rpt; \
+	if [ $$status -ne 0 ]; then echo "views-compare: FAIL"; else echo "views-compare: PASS"; fi; \
+	exit $$status
 
-# The abstract in a small chip top, with a stand-in for the link receiver in the notch
+# The abstract in a small chip top, routed in detail, and the top timed through the models
+# The route comes first and stops the target if it fails. The top is then timed in both modes at
+# every corner, each in a session of its own, and every session runs even if one fails. The timing
+# takes the block's mean clock arrival from the shift figures that views-compare writes.
+TRIAL_MODES ?= $(VIEW_MODES)
+TRIAL_CORNERS ?= $(VIEW_CORNERS)
+define trial_timing
+	echo "chip-top-trial: $(1) mode at $(2)"; \
+	TRIAL_MODE=$(1) TRIAL_CORNER=$(2) TRIAL_DIR=$(TRIAL_DIR) VIEWS_DIR=$(VIEWS) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(TRIAL_DIR)/chip_top_timing_$(1)_$(2).log scripts/chip_top_timing.tcl \
+	  | sed -n '/^\[trial\]/p' > $(TRIAL_DIR)/chip_top_$(1)_$(2).rpt || status=1; \
+	grep -v ' row ' $(TRIAL_DIR)/chip_top_$(1)_$(2).rpt; \
+	grep -q '^\[trial\] row' $(TRIAL_DIR)/chip_top_$(1)_$(2).rpt || printf '[trial] row %-6s %-5s no result\n' $(1) $(2) >> $(TRIAL_DIR)/chip_top_$(1)_$(2).rpt; \
+
+endef
+
 chip-top-trial:
 	@mkdir -p $(TRIAL_DIR)
-	@set -o pipefail; TRIAL_LEF=$(VIEWS)/$(DESIGN).lef TRIAL_DIR=$(TRIAL_DIR) \
-	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(TRIAL_DIR)/chip_top_trial.log scripts/chip_top_trial.tcl | sed -n '/^\[trial\]/p'
+	@rm -f $(TRIAL_DIR)/chip_top.odb $(TRIAL_DIR)/chip_top.spef $(TRIAL_DIR)/chip_top_*.rpt
+	@set -o pipefail; start=$$(date +%s); TRIAL_LEF=$(VIEWS)/$(DESIGN).lef TRIAL_DIR=$(TRIAL_DIR) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(TRIAL_DIR)/chip_top_trial.log scripts/chip_top_trial.tcl | sed -n '/^\[trial\]/p'; \
+	status=$$?; echo "chip-top-trial: layout took $$(( $$(date +%s) - start )) s"; exit $$status
+	@set -o pipefail; status=0; start=$$(date +%s); \
+	$(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(call trial_timing,$(mode),$(corner)))) \
+	echo "chip-top-trial: timing took $$(( $$(date +%s) - start )) s"; \
+	{ printf '%-6s %-5s %8s %8s %5s %5s\n' Mode Corner Setup Hold SDC Gaps; \
+	  cat $(foreach mode,$(TRIAL_MODES),$(foreach corner,$(TRIAL_CORNERS),$(TRIAL_DIR)/chip_top_$(mode)_$(corner).rpt)) \
+	    | sed -n 's/^\[trial\] row //p'; } | tee $(TRIAL_DIR)/chip_top_timing.rpt; \
+	if [ $$status -ne 0 ]; then echo "chip-top-trial: FAIL"; else echo "chip-top-trial: PASS"; fi; \
+	exit $$status
