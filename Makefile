@@ -21,6 +21,7 @@ include tools/sim_scan.mk
 include checks.mk
 include views.mk
 include metal.mk
+include analyses.mk
 
 export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS ECO_CHANGES OPENROAD
 export EXTRACT_THREADS = $(LAYOUT_THREADS)

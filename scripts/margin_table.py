@@ -1,0 +1,180 @@
+#!/usr/bin/env python3
+"""Margin table from the timing sessions"""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+CORNERS = ("slow", "typ", "fast")
+MODES = ("func", "shift")
+CHECKS = ("setup", "hold")
+
+
+class ReportError(Exception):
+    pass
+
+
+def log(message):
+    print(f"[margin] {message}", flush=True)
+
+
+def read_report(path):
+    """Worst slacks and paths of one session; every line must be understood."""
+    report = {"worst": {}, "paths": {"setup": [], "hold": []}, "nets": {}, "file": path}
+    result = None
+    lines = path.read_text().splitlines()
+    for number, line in enumerate(lines, 1):
+        where = f"{path}:{number}"
+        words = line.split()
+        if not words:
+            continue
+        key = words[0]
+        if key in ("analysis", "database", "corner", "mode", "liberty", "parasitics") and len(words) == 2:
+            report[key] = words[1]
+        elif key == "worst" and len(words) == 5 and words[1] in CHECKS and words[3] == "tns":
+            report["worst"][words[1]] = (number_of(words[2], where), number_of(words[4], where))
+        elif key == "path" and len(words) == 6 and words[1] in CHECKS:
+            report["paths"][words[1]].append({"slack": number_of(words[2], where), "clock": words[3],
+                                              "from": words[4], "to": words[5]})
+        elif key == "net" and len(words) == 5:
+            report["nets"][words[1]] = (words[2], slack_of(words[3], where), slack_of(words[4], where))
+        elif key == "result:" and len(words) == 2:
+            result = words[1]
+        elif line.startswith("  ") and result is not None:
+            continue
+        else:
+            raise ReportError(f"{where}: can't read '{line}'")
+    if result != "done":
+        raise ReportError(f"{path}: the session did not end with 'result: done'")
+    for key in ("analysis", "corner", "mode", "liberty", "parasitics"):
+        if key not in report:
+            raise ReportError(f"{path}: no {key} line")
+    for check in CHECKS:
+        if check not in report["worst"]:
+            raise ReportError(f"{path}: no worst {check} line")
+        if not report["paths"][check]:
+            raise ReportError(f"{path}: no {check} path")
+    return report
+
+
+def number_of(text, where):
+    try:
+        return float(text)
+    except ValueError:
+        raise ReportError(f"{where}: '{text}' is not a number") from None
+
+
+def slack_of(text, where):
+    return None if text in ("none", "-") else number_of(text, where)
+
+
+def grid(header, rows):
+    """A reStructuredText simple table"""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule, "  ".join(str(cell).ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    lines.append(rule)
+    return lines
+
+
+def short(name, width=60):
+    name = name.replace("$_DFF_P_", "").replace("$_SDFF_PP0_", "")
+    return name if len(name) <= width else "..." + name[-(width - 3):]
+
+
+def label(path):
+    """A file with its folder, which tells the kit or extraction apart"""
+    return f"{Path(path).parent.name}/{Path(path).name}"
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Tabulate the margin sessions of one analysis against the reference.")
+    parser.add_argument("--title", required=True)
+    parser.add_argument("--reference", required=True, help="analysis name of the reference sessions")
+    parser.add_argument("--analysis", required=True, help="analysis name of the sessions to judge")
+    parser.add_argument("--output", required=True, type=Path)
+    parser.add_argument("reports", nargs="+", type=Path)
+    arguments = parser.parse_args()
+
+    try:
+        sessions = {}
+        for path in arguments.reports:
+            if not path.is_file():
+                raise ReportError(f"{path} is missing")
+            report = read_report(path)
+            sessions[(report["analysis"], report["corner"], report["mode"])] = report
+        corners = [corner for corner in CORNERS if any(key[1] == corner for key in sessions)]
+        modes = [mode for mode in MODES if any(key[2] == mode for key in sessions)]
+        for name in (arguments.reference, arguments.analysis):
+            for corner in corners:
+                for mode in modes:
+                    if (name, corner, mode) not in sessions:
+                        raise ReportError(f"no {name} session at {corner} in mode {mode}")
+    except ReportError as error:
+        log(f"FAIL: {error}")
+        sys.exit(1)
+
+    reference, analysis = arguments.reference, arguments.analysis
+    first = sessions[(analysis, corners[0], modes[0])]
+    base = sessions[(reference, corners[0], modes[0])]
+    lines = [arguments.title, "=" * len(arguments.title), "",
+             ".. This file is generated by scripts/margin_table.py from the session reports; edit the script, not the file.", "",
+             f"Stage ``{Path(first['database']).name}``. The analysis ``{analysis}`` reads the Liberty "
+             f"``{label(first['liberty'])}`` and the parasitics ``{label(first['parasitics'])}`` (named here at the "
+             f"{corners[0]} corner). The reference ``{reference}`` reads ``{label(base['liberty'])}`` and "
+             f"``{label(base['parasitics'])}``. Each corner and mode was timed in a session of its own. "
+             "The difference is the analysis less the reference, so a negative difference is margin lost.", ""]
+
+    # Worst slacks
+    rows = []
+    summary = []
+    negatives = []
+    for corner in corners:
+        for mode in modes:
+            judged = sessions[(analysis, corner, mode)]["worst"]
+            known = sessions[(reference, corner, mode)]["worst"]
+            row = [corner, mode]
+            parts = []
+            for check in CHECKS:
+                slack, total = judged[check]
+                row += [f"{known[check][0]:+.3f}", f"{slack:+.3f}", f"{slack - known[check][0]:+.3f}"]
+                parts.append(f"{check} {slack:+.3f} ns ({slack - known[check][0]:+.3f})")
+                if slack < 0:
+                    negatives.append(f"{check} at {corner} in mode {mode}: {slack:+.3f} ns, TNS {total:.3f} ns")
+            rows.append(row)
+            summary.append(f"{analysis} {corner} {mode}: " + ", ".join(parts))
+    lines += ["Worst slack", "-----------", ""]
+    lines += grid(["Corner", "Mode", "Setup ref. (ns)", "Setup (ns)", "Difference", "Hold ref. (ns)", "Hold (ns)", "Difference"], rows)
+    lines.append("")
+    if negatives:
+        lines += ["The slack is negative in this analysis:", ""] + [f"* {text}" for text in negatives] + [""]
+    else:
+        lines += ["Every worst slack of this analysis is positive.", ""]
+    lines += ["Summary, worst slack with its difference from the reference::", ""] + [f"   {line}" for line in summary] + [""]
+
+    # Worst paths of the analysis
+    lines += ["Worst paths", "-----------", ""]
+    for mode in modes:
+        for corner in corners:
+            session = sessions[(analysis, corner, mode)]
+            rows = []
+            for check in CHECKS:
+                for path in session["paths"][check]:
+                    rows.append([check, f"{path['slack']:+.3f}", path["clock"], f"``{short(path['from'])}``", f"``{short(path['to'])}``"])
+            lines += [f"Corner {corner}, mode {mode}:", ""]
+            lines += grid(["Check", "Slack (ns)", "Clock", "Start", "End"], rows)
+            lines.append("")
+
+    arguments.output.parent.mkdir(parents=True, exist_ok=True)
+    arguments.output.write_text("\n".join(lines))
+    for line in summary:
+        log(line)
+    for text in negatives:
+        log(f"NEGATIVE: {analysis} {text}")
+    log(f"wrote {arguments.output}")
+
+
+if __name__ == "__main__":
+    main()
