@@ -73,11 +73,25 @@ proc rename_instances {file pairs} {
   close $out
 }
 
-# A flop of the layout that synthesis lacks must be a spare
+# A flop of the layout that synthesis lacks must be a spare. A pair may name the RTL register,
+# which stands for the one flop of the golden netlist that carries its name before a '$'.
 if {$kind eq "netlist"} {
-  set pairs [expr {[info exists ::env(EQUIV_PAIRS)] ? $::env(EQUIV_PAIRS) : {}}]
-  rename_instances [file join $run_dir in net.v] $pairs
   set golden_flops [flop_names [file join $run_dir in golden.v]]
+  set pairs {}
+  foreach pair [expr {[info exists ::env(EQUIV_PAIRS)] ? $::env(EQUIV_PAIRS) : {}}] {
+    lassign [split $pair =] spare register
+    if {$register ni $golden_flops} {
+      set pattern "[string map {\\ \\\\ [ \\[ ] \\] * \\* ? \\?} $register]\$*"
+      set matches [lsearch -all -inline -glob $golden_flops $pattern]
+      if {[llength $matches] != 1} {
+        puts "equiv: ERROR: register $register matches [llength $matches] flops of $golden"
+        exit 1
+      }
+      set register [lindex $matches 0]
+    }
+    lappend pairs "$spare=$register"
+  }
+  rename_instances [file join $run_dir in net.v] $pairs
   foreach name $golden_flops {
     set in_golden($name) 1
   }
