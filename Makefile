@@ -123,6 +123,13 @@ SPARES_IN_USE ?=
 check-floorplan: $(BUILD_DIR)/6_final.odb
 	CHECK_DEF=$(FINAL_DEF) SPARES_IN_USE="$(SPARES_IN_USE)" $(OPENROAD) -no_init -no_splash -exit scripts/check_floorplan.tcl
 
+# The spare map for the integration notes, written by the floorplan check
+SPARE_MAP ?= doc/spare_clusters.rst
+.PHONY: spare-map
+spare-map: $(BUILD_DIR)/6_final.odb
+	CHECK_DEF=$(FINAL_DEF) CHECK_SPARE_MAP=$(SPARE_MAP) SPARES_IN_USE="$(SPARES_IN_USE)" $(OPENROAD) -no_init -no_splash -exit \
+	  scripts/check_floorplan.tcl
+
 # See the check fail on a final layout that lost one region's spares, and on a layout without wires
 .PHONY: floorplan-faults
 floorplan-faults: $(BUILD_DIR)/6_final.odb
