@@ -6,9 +6,16 @@ the 16 clock pins of the 12 SRAM macros, and ``hclk`` (24.95 ns) reaches the
 237 registers of the AHB-Lite fabric. The clock tree stage puts every clock
 net above the leaf buffers on the routing rule ``clock_trunk``, and the read
 data of every macro goes straight into a register at its pins. Three check
-scripts measure these trees and paths on any stage database, two more
-compare the flow's timing and extraction with sign-off's, and a last one
-draws the layout.
+scripts measure these trees and paths on any stage database, and the
+floorplan check judges the final layout's floorplan, spare cells and scan
+chains. Two more scripts compare the flow's timing and extraction with
+sign-off's, three analyses time the block on other parasitics and another
+Liberty, and a last one draws the layout.
+
+The base layers also carry spare cells, so that a logic fix can later be
+made in the metal layers alone. The stage that makes such a change checks
+its own result, and the hand-off views are checked against the block and in
+a small chip top.
 
 Running the checks
 ------------------
@@ -246,9 +253,23 @@ router stepped round the Metal5 pad of a supply via at less than the rule's
 width. A pin-access piece that reaches more than 3.0 um past the nearest pin
 of its net is taken for such a jog. It gets an obstruction of 3.0 x 2.4 um
 on its layer, centred on the piece, while its net is routed again, and the
-obstruction is removed after. In the release 1.1 run the first round of
-trunk access fenced 7 jogs and moved 53 cells, and the second found every
-trunk pin within 0.94 um (run record Release 1.1).
+obstruction is removed after.
+
+A net that is routed again keeps the fences of its earlier rounds, because
+without them the router brought its old jogs back. Jogs of one net on one
+layer that lie within 12 um of each other (``trunk_fence_join``) share one
+fence over all of them. That fence is stretched by 8 um
+(``trunk_fence_step``) at each end, in the direction in which the jog slid,
+for every further round in which the jog came back. Before the fences were
+kept and joined, one trunk net of lane 1 kept a narrow Metal5 jog that slid
+one track along in every round. The stage runs up to 5 rounds of moves, fences and routing
+(``trunk_access_rounds`` in ``flow/balvi_vtx/config.tcl``).
+
+In the release 1.1 run the first round of trunk access fenced 7 jogs and
+moved 53 cells, and the second found every trunk pin within 0.94 um (run
+record Release 1.1). On the release 1.2 layout the first round found 39
+trunk nets with access past 0.96 um, and the fifth found none, with the
+longest piece at 0.89 um (run record Release 1.2).
 
 Bad copies
 ~~~~~~~~~~
@@ -306,6 +327,135 @@ The clock tree stage writes a shorter report of its own,
 the earliest arrival among its read registers, follows the read data through
 buffers and inverters that repair may add, and lists a port whose clock or
 registers have no arrival. It only reports and never stops the flow.
+
+Floorplan check
+---------------
+
+``make check-floorplan`` runs ``scripts/check_floorplan.tcl`` in OpenROAD on
+the DEF of the final layout, ``FINAL_DEF`` (``build/balvi_vtx/6_final.def``
+by default), read with the technology, cell and SRAM LEFs of
+``flow/balvi_vtx/config.tcl``. It prints one ``PASS`` or ``FAIL`` line for
+each item below and fails when any item fails. The lines go to the terminal
+only, so keep that output if you need the figures.
+
+Because the check reads the final layout, ``signal_wires`` judges the routed
+wires themselves. Before release 1.2 it read the placed layout, where that
+item had no wire to judge. A layout without a single routed wire now fails
+it.
+
+=============================  =================================================
+Item                           Limit
+=============================  =================================================
+``outline``                    The die of ``config.tcl``, 1.5:1 within 0.005
+``core_utilization``           80% of the L-shaped core's rows at most, fill and
+                               decap cells not counted
+``region NAME``                86% of the region's rows at most
+``notch_placement_blockage``   A placement blockage covers the notch
+``notch_routing_blockage``     An obstruction covers the notch on every layer
+``notch_free_of_cells``        No cell reaches into the notch
+``notch_free_of_grid``         No supply shape reaches into the notch
+``grid_below_topmetal2``       No supply shape on TopMetal2
+``pin_sides``                  Track inputs on the west edge below the middle,
+                               the other signal pins on the south edge west of
+                               the middle, supply pins on the grid's top layer
+                               and outside the notch
+``macros``                     12 macros on the manufacturing grid, inside the
+                               die and apart, their pins facing their own lane
+                               or the southwest quarter, and 300 um or more from
+                               the notch
+``routing_layer_setting``      Signals routed up to Metal5
+``signal_wires``               At least one routed segment, and none above
+                               Metal5 or in the notch
+``scan_chain_count``           One chain for each scan input
+``scan_flops_stitched``        Every scan flop in a chain, and no plain flop
+``scan_chains``                Each chain runs from ``scan_in[i]`` to
+                               ``scan_out[i]`` without a branch, on one clock,
+                               with 1,000 flops at most, and does not end on
+                               the first stage of a synchronizer
+=============================  =================================================
+
+Spare cells
+~~~~~~~~~~~
+
+The spare items find the clusters by their cell names (``spare_NNN_ROLE``)
+and judge them against the plan in ``flow/lib/spares.tcl`` (specification,
+section Spare cells).
+
+=====================  ============================================================
+Item                   Limit
+=====================  ============================================================
+``spare_clusters``     At least one cluster. Each cluster holds all 17 roles with
+                       the planned cells, all fixed, and its flop is on a clock
+                       and drives a single scan input.
+``spare_ties``         No spare cell in use but those that ``SPARES_IN_USE`` names
+``spare_area``         1% to 2% of the standard-cell area
+``spare_distance``     150 um at most from each register to the centre of the
+                       nearest cluster whose flop has the register's clock
+                       (Manhattan)
+=====================  ============================================================
+
+A spare cell is in use when one of its held inputs has left its cluster's
+tie, or when an output of a gate or the pin of the diode is connected. A
+flop's outputs always drive its chain, so only its D and RESET_B pins count.
+``SPARES_IN_USE`` is empty by default, so a released layout must leave every
+spare free. After a metal-only change, set it to the cells that the change
+uses. The change list names them in its ``# spares:`` line.
+
+The standard-cell area of ``spare_area`` counts every cell but the macros,
+the fill and the decap cells, spares included. The centre of a cluster is
+the mean of its cells' centres. For each unit the check also prints how many
+clusters are nearest to its registers and how far its farthest register
+lies.
+
+On the release 1.2 layout every item passes (run record Release 1.2):
+
+=====================  ===================================================
+Item                   Release 1.2
+=====================  ===================================================
+``core_utilization``   75.8%
+``spare_clusters``     224 clusters
+``spare_area``         50,803 um2 of 3,279,209 um2 (1.55%)
+``spare_distance``     135.9 um (``u_ahb.u_cdc.table_rdata[19]``)
+``scan_chains``        longest 842 flops
+=====================  ===================================================
+
+Bad layouts
+~~~~~~~~~~~
+
+``make floorplan-faults``, which ``make project-checks`` runs, gives the check
+two layouts that must fail. The target fails if the check passes either of
+them, or fails it without the item that holds the fault. The logs go to
+``build/balvi_vtx/reports`` (``floorplan_fault_spares.log`` and
+``floorplan_fault_wires.log``).
+
+==================  ========================================  ====================
+Layout              Fault                                     Must fail on
+==================  ========================================  ====================
+``FINAL_DEF``       The spare cells of region lane_3 are      ``spare_distance``
+                    removed after the DEF is read
+                    (``CHECK_FAULT=remove_spares:lane_3``)
+``PLACED_DEF``      No routed wire                            ``signal_wires``
+==================  ========================================  ====================
+
+``PLACED_DEF`` is ``build/balvi_vtx/3_place.def`` by default.
+``CHECK_FAULT`` takes ``remove_spares:REGION`` for any region of
+``config.tcl`` and changes nothing on disk. On the release 1.2 layout the
+copy without lane 3's spares failed ``spare_distance`` at 776.5 um.
+
+Spare map
+~~~~~~~~~
+
+``make spare-map`` runs the same check with ``CHECK_SPARE_MAP`` set to
+``SPARE_MAP`` (``doc/spare_clusters.rst`` by default), which becomes the
+Spare clusters document. It holds one row for each cluster with its number,
+the centre of its cells, its flop's clock, the units whose registers have it
+as their nearest cluster of their clock with their count, and the number of
+cells that no change uses yet, ties not counted. The map is written even
+when an item fails, and the target fails where the check fails.
+
+Make the map again from the final layout of each release and after each
+metal-only change, with ``SPARES_IN_USE`` set as for the check, and commit
+it. The file is generated, so do not edit it by hand.
 
 Correlation with sign-off
 -------------------------
@@ -395,6 +545,316 @@ fails where the clock check fails, and on a stage without its DEF. It failed
 the release 1.0 layout at slow (0.661 ns of skew) and passes release 1.1
 (0.282 ns; run record Release 1.1). It is run by hand.
 
+Margin analyses
+---------------
+
+Three targets of ``analyses.mk`` time the routed block on figures that
+sign-off does not use, for the chip team. They are analyses, not sign-off,
+and they set no limit. A target fails only when a step cannot run or an
+output cannot be read, never on a slack. Each reads the stage that
+``CHECK_DB`` names, which must be routed, and writes into ``ANALYSIS_DIR``
+(``CHECK_REPORTS/analyses`` by default).
+
+.. code-block:: sh
+
+   make margins-lef
+   make margins-pdk-liberty CHECK_DB=build/balvi_vtx/6_final.odb
+   make low-r-nets
+
+``scripts/margins.tcl`` times one corner in one mode in the layout tool, in a
+session of its own, because a session with several corners mixes the
+latencies of generated clocks. The clocks are propagated, and the test pins
+are held as sign-off holds them. In mode func ``scan_en`` and ``test_mode``
+are 0 and the scan ports are false paths, and in mode shift both pins are 1.
+A session fails when its SPEF leaves a driver with loads unannotated. Its
+report gives the worst setup and hold slack with the total negative slack,
+and the worst paths of each check. The reference sessions time the same
+stage on sign-off's extraction (``STAGE_CORNER.spef`` beside the database)
+with the kit that sign-off reads. ``scripts/margin_table.py`` then sets each
+session beside its reference, with the difference (the analysis less the
+reference, so a negative difference is margin lost), and lists the worst
+paths.
+
+=========================  =============================================  ======================================
+Target                     Timed                                          Table in ``ANALYSIS_DIR``
+=========================  =============================================  ======================================
+``margins-lef``            The extraction of ``make clock-report-lef``,    ``margins/margins_lef.rst``
+                           which takes each net's resistance from the
+                           LEF, at slow, typ and fast in both modes
+``margins-pdk-liberty``    Sign-off's extraction with the PDK's           ``margins/margins_pdk_liberty.rst``
+                           standard-cell Liberty (revision 0.1.4), at
+                           slow, typ and fast in both modes
+``low-r-nets``             The paths through the nets with too little     ``low_r_nets/low_r_nets.rst``
+                           wire resistance, at slow and fast in both
+                           modes
+=========================  =============================================  ======================================
+
+====================  ===============================  ======================================
+Variable              Default                          Meaning
+====================  ===============================  ======================================
+``ANALYSIS_DIR``      ``CHECK_REPORTS/analyses``       folder of the sessions and tables
+``ANALYSIS_THREADS``  3                                threads of each session
+``MARGIN_CORNERS``    ``slow typ fast``                corners of the two margin targets
+``MARGIN_MODES``      ``func shift``                   modes of the two margin targets
+``MARGIN_PATHS``      5                                worst paths listed for each check
+====================  ===============================  ======================================
+
+The sessions run one at a time, since each holds the whole block.
+
+LEF resistance
+~~~~~~~~~~~~~~
+
+``make margins-lef`` reads the corner files that ``scripts/extract_lef_rc.tcl``
+writes for the clock check on the LEF's resistance, in the same folder
+(``CHECK_REPORTS/lef_rc``). They are made again only when the DEF is newer.
+Their capacitance is the layout tool's (section Clock check on the LEF's
+resistance), so the analysis shows the effect of the resistance worked by
+hand on every path and is no second sign-off.
+
+PDK Liberty
+~~~~~~~~~~~
+
+``make margins-pdk-liberty`` grades the PDK's standard-cell Liberty with
+``scripts/grade_pdk.py`` as the kit grade grades the platform's, with the
+same macro files, into ``ANALYSIS_DIR/kit_pdk``. The script stops on a
+Liberty of another revision than 0.1.4, because the analysis is named after
+it. The sessions then time sign-off's extraction with these files.
+
+Nets with too little resistance
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make low-r-nets`` lists every default-width net whose wire resistance in
+sign-off's nominal extraction falls more than 7.5 ohm below what its wire
+and vias give at 0.44 ohm/um of wire (0.6875 ohm/um on Metal1) and 20 ohm a
+via. Other default-width nets lie within 2.5 ohm of that figure.
+``scripts/net_resistance.py`` writes the list (``nets.txt``) with each
+net's length, layers and shortfall (``nets.csv``), then has the stage's DEF
+extracted again as sign-off extracts it, this time with the coordinates of
+every node. The target stops unless the nominal file of that extraction
+equals sign-off's but for the date line.
+
+Each resistor of a listed net that reads more than 0.5 ohm less than the
+wire between its two nodes is given that wire's resistance back, in copies
+of the slow and fast SPEF (``low_r_nets/patched``). ``resistors.csv`` lists
+them. A node that lies on no wire of its net stops the target. The paths
+through each net are then timed both ways, on sign-off's files and on the
+copies, at slow and fast in both modes, and the table gives each net's
+worst setup and hold slack through its driver and the most negative change.
+A net that only the scan chains use is timed in mode shift.
+
+The cause is a defect of the extractor in its pass over the neighbouring
+wires. It was reproduced on a DEF of three nets (run record Release 1.2).
+``scripts/net_resistance.py cut`` writes such a small DEF around the nets
+that you choose.
+
+Timing model check
+------------------
+
+``make views-compare``, which ``make views`` runs after writing the views,
+compares each timing model in ``build/balvi_vtx/views`` with the block's own
+timing at its corner, on the same SPEF, in both modes and at slow, typ and
+fast. The views run writes the block's func figures. The target first
+writes the block's shift figures, in a session for each corner
+(``views_shift_CORNER.ports.txt`` in the reports folder), and then compares
+the six models, each in a session of its own.
+
+The block's figures cover every port but the clocks. A timed input has its
+setup and hold requirement at the pin, and an output its late and early
+clock-to-output arrival with its load. An output that the mode sets false
+is still compared on its unconstrained arrival, because the model carries
+an arc for it. The model is then read as the one instance of a top with zero
+port delays and propagated clocks, and each of its figures is compared with
+the block's.
+
+=================================================  ====================
+Item                                               Limit
+=================================================  ====================
+Model less block, every figure                     25 ps either way
+Optimism of a figure (setup, hold or late output   5 ps at most
+below the block's, early output above it)
+Arc of the model on each timed port                present
+Arc of the model on an input the block leaves      none
+untimed
+=================================================  ====================
+
+``COMPARE_TOLERANCE`` and ``COMPARE_OPTIMISM`` change the first two limits,
+in ns. Every comparison runs even if another fails.
+``views_compare.rpt`` holds one row for each corner and mode, with the ports
+counted, the range of each difference in ps, the largest difference and the
+result, and the target fails if any row fails or has no result.
+
+On the release 1.1 views the shift models came within 24.0 ps of the block
+(``scan_out[9]`` at slow). A shift model with one arc raised by 50 ps,
+lowered by 10 ps, or added on an untimed input failed the check.
+
+Chip-top trial
+--------------
+
+``make chip-top-trial`` places the abstract of the views in a small chip
+top, routes the top in detail and times it through the hand-off models and
+SDC files, as the chip team will. The die leaves 100.80 um round the block,
+a whole number of tracks both ways, so that the block's pins lie on the
+top's tracks. A stand-in for the link receiver fills the notch less 20 um
+on each side and is obstructed on Metal1 to Metal5. Each signal pin of the
+abstract gets a top port straight out from it at the die's edge, and seven
+nets of the trial's own leave the stand-in through the notch or cross the
+block.
+
+The layout part (``scripts/chip_top_trial.tcl``) runs first and stops the
+target when it fails. It requires the following:
+
+* The placement check reports only the stand-in's box over the block's box,
+  and the stand-in overlaps no obstruction of the block.
+* No global route runs over the block below TopMetal2, the nets that cross
+  from west to east do so on TopMetal2, and the stand-in's nets leave
+  through the notch.
+* Global routing gives a net to each pin of the block and routes the
+  trial's seven nets.
+* Detailed routing leaves no violation, no unrouted net and no antenna
+  violation.
+
+The top's wires are then extracted in the layout tool, and
+``chip_top.odb``, ``chip_top.def`` and ``chip_top.spef`` are written into
+``TRIAL_DIR`` (``build/balvi_vtx/chip_top``).
+
+``scripts/chip_top_timing.tcl`` times each mode at each corner in a session
+of its own, with the cell Liberty, the model of that mode and corner, the
+routed top and its SPEF. It reads the hand-off SDC of the mode as it stands,
+except for its ``create_clock``, ``set_clock_uncertainty``,
+``set_timing_derate`` and ``current_design`` lines. The top creates its own
+clocks at its ports (``chip_clk`` and ``chip_hclk``) with the hand-off's
+uncertainty, and the models already hold the block's derates. The port
+budgets name ``clk`` and ``hclk``, so these become virtual clocks of the
+chip's registers. Their latency is the top's arrival at the block's clock
+pin plus the block's mean clock arrival at its registers, which the session
+takes from the shift figures of the model check. Run ``make views-compare``
+(or ``make views``) first.
+
+A session fails on any warning or error while the SDC is read, on a gap
+that ``check_setup`` reports at the block's pins and ports, and on negative
+setup or hold slack. The trial's own nets carry nothing of the block and are
+left untimed. Every session runs even if another fails, and
+``chip_top_timing.rpt`` gives one row for each mode and corner with the
+worst setup and hold slack, the SDC messages and the gaps.
+
+On the release 1.1 views the top routed clean with 51,292 um of wire and met
+setup and hold in both modes at every corner. The worst hold slack was
++0.101 ns, in mode shift at fast.
+
+Metal-only changes
+------------------
+
+A logic fix that the spare cells can carry is made on the released layout in
+the metal layers alone. The integration notes, section Later changes, give
+the rules for such a change and the order of the work. ``metal.mk`` holds
+the stage that carries the change out and checks its result.
+
+.. code-block:: sh
+
+   make metal-eco METAL_START=build/release METAL_CHANGES=LIST METAL_DIR=build/NAME
+
+==================  ==================  ==================================================
+Variable            Default             Meaning
+==================  ==================  ==================================================
+``METAL_START``     ``$(BUILD_DIR)``    released layout, with ``6_final.def`` and
+                                        ``1_synth.sdc``
+``METAL_CHANGES``   none                change list
+``METAL_DIR``       none                folder of the changed layout, neither the start
+                                        nor a flow build
+``METAL_THREADS``   4                   threads of the layout tool and the extractor
+==================  ==================  ==================================================
+
+The change list is a Tcl file that the stage sources on the start's DEF. It
+may use three commands:
+
+=================================  ================================================
+Command                            Effect
+=================================  ================================================
+``metal_net NAME``                 Makes a new signal net
+``metal_disconnect INST PIN``      Takes a pin off its net
+``metal_connect INST PIN NET``     Connects a free pin to a signal net
+=================================  ================================================
+
+A command stops the stage on a missing instance, pin or net, on a supply pin
+or net, on a net name that exists already, and on a pin that is already
+connected (``metal_connect``) or not connected (``metal_disconnect``).
+
+Steps and stops
+~~~~~~~~~~~~~~~
+
+The stage notes the master, place, orientation and status of every
+instance and the pins of every net, and applies the list. It stops if an
+instance was added, removed, resized or moved, if a net was removed, or if
+no pin was rewired. The wiring of every other net is then held as special
+wiring, shape for shape, because the router otherwise moves the wires of
+neighbouring nets and clock trunks to make way, even fixed ones.
+Only the nets whose pins changed are routed, and any router violation or
+unrouted net stops the stage.
+
+Each changed net is checked for antenna faults. A net with a fault is
+connected to the nearest free spare diode and routed again, for up to two
+rounds. The stage stops when no free diode is left or a fault remains.
+``scripts/metal_splice.py`` then puts the routed changed nets into the
+start's DEF and changes nothing else.
+
+The spliced layout is read back and checked once more. The instances must
+equal the start's, the antenna check of the whole layout must find nothing,
+and the router's rule check round each changed net (2 um margin) must find
+no violation and no unrouted net. Every other net and special net and every
+DEF section but the nets are then compared with the start, and any
+difference stops the stage. Last, the three corners are extracted as
+sign-off extracts them, and the netlist, SDC, timing summary and GDS are
+written into ``METAL_DIR``. The time of each step goes to
+``logs/times.txt``.
+
+================================  ==================================================
+Report                            Contents
+================================  ==================================================
+``metal_eco.rewired.rpt``         Each rewired pin with its old and new net
+``metal_eco.nets.rpt``            Each changed net with its pins, its wire on each
+                                  layer and its vias
+``metal_eco.moved.rpt``           DEF sections and other nets that differ from the
+                                  start, none when the stage passes
+``metal_eco.drc.rpt``             The router's violations on the changed nets
+``metal_eco.antenna_nets.rpt``    Antenna faults of each changed net
+================================  ==================================================
+
+On the release 1.1 layout a test change of six nets routed clean in about 6
+minutes, with no other net moved. On the release 1.2 layout the trial
+change list rewired 15 nets, 5 of them new, and routed them in 72 s with 0
+violations and no antenna fault. No other net and no DEF section differed
+from the start (run record Release 1.2, section Trial change).
+
+Bad change list
+~~~~~~~~~~~~~~~
+
+``make metal-eco-fault`` runs the stage on
+``flow/balvi_vtx/metal_bad_changes.tcl``, which resizes an ``sg13g2_inv_1``
+to ``sg13g2_inv_2``, in ``build/balvi_vtx/metal_fault``. The target fails if
+the stage takes the list, or stops for another reason than the resized
+cell. ``METAL_FAULT_CHANGES`` and ``METAL_FAULT_REASON`` choose another list
+and reason (``added``, ``removed`` or ``moved``). On the release 1.1 layout
+the stage refused the resize and a list that added a cell. The resize
+stopped it with this line::
+
+   resized _1619_ sg13g2_inv_1 -> sg13g2_inv_2
+
+Trial change
+~~~~~~~~~~~~
+
+``make metal-trial`` carries the trial fix of ``eco/`` through from committed
+files. It exports the committed project into ``build/balvi_vtx/metal_trial``
+(``TRIAL_COPY``), applies ``eco/trial.patch`` there and synthesizes it, and
+copies the release layout's final DEF, netlist and synthesis SDC into the
+copy's ``build/release``. It then carries ``eco/trial_changes.tcl`` out with
+the stage into the copy's ``build/trial`` and signs the result off with
+``signoff/balvi_vtx_metal.toml``. Last, it runs the floorplan, clock, trunk
+and SRAM checks and the scan and reset simulations with ``SPARES_IN_USE``
+set to the cells of the list's ``# spares:`` line, and the equivalence check
+with ``EQUIV_PAIRS`` set to the pair of its ``# pairs:`` line. Note that the
+copy is made from the last commit, so an edit that is not committed does not
+reach it.
+
 Layout picture
 --------------
 
@@ -416,11 +876,13 @@ from before a change of that LEF in ``config.tcl`` fails to load.
 In sign-off and CI
 ------------------
 
-``make project-checks`` runs the floorplan check, the clock, trunk and SRAM
-checks, the scan and reset simulations and the equivalence check on the
-latest layout. ``make signoff`` runs the whole sign-off, then the project
-checks and the slack comparison on its output. The extraction correlation and
-the clock check on the LEF's resistance are run by hand.
+``make project-checks`` runs the floorplan check and its two bad layouts,
+the clock, trunk and SRAM checks, the scan and reset simulations and the
+equivalence check on the latest layout. ``make signoff`` runs the whole
+sign-off, then the project checks and the slack comparison on its output.
+``make views`` runs the timing model check. The extraction correlation, the
+clock check on the LEF's resistance, the margin analyses, the chip-top trial,
+the spare map and the metal-only targets are run by hand.
 
 CI (``make ci``) runs the flow to the final layout, then the project checks,
 the early sign-off on the placed design and sign-off's slack, antenna, grid
