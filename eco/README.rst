@@ -1,0 +1,183 @@
+Trial late fix
+==============
+
+This folder holds a trial of a late logic fix on the frozen RTL of releases
+1.1 and 1.2 (commit 8d25efc), carried out on the release 1.2 layout as a
+metal-only change with spare cells. The patch is not applied to the released RTL.
+
+The fix changes how the preselection (``vtx_presel``) frames a record with
+``trk_sop`` that arrives inside an open event. Release 1.1 takes such a record
+as one more track of the open event. With the fix, the record restarts the
+event. The tracks and the overflow flag gathered so far are dropped, the
+record becomes the event's first track, and the event keeps its slot and the
+cuts sampled when it opened. A fitter can then send an event again from its
+first record without closing the partial copy, which release 1.1 stored
+together with the full copy.
+
+The change has the size of a late fix. It adds one register bit and changes
+one condition, both in the preselection on ``clk``, away from the SRAMs, the
+clock gates, the reset synchronizer and the crossings. The RTL change is two
+lines.
+
+.. code-block:: systemverilog
+
+   r0_restart <= accept & trk_sop & open_q;   // new, reset to 0 by the core reset
+   s1_first   <= r0_first | r0_restart;       // was r0_first
+
+Every input of the new logic is already a net of the routed netlist, so the fix
+takes one spare flip-flop, four spare gates and the spare buffer of one
+cluster. The change is
+seen at the candidate port, in the pair indices and in the overflow flag.
+
+Files
+-----
+
+=======================  ====================================================
+File                     Contents
+=======================  ====================================================
+``trial.patch``          RTL, model, bench, ``design.json`` and specification
+``trial_changes.tcl``    Change list for the metal-only stage, by hand
+=======================  ====================================================
+
+Applying the patch
+------------------
+
+Apply the patch in a copy of the project, never in the released tree:
+
+.. code-block:: sh
+
+   git archive HEAD | tar -x -C COPY
+   cd COPY
+   git apply eco/trial.patch
+
+The patch changes the following files.
+
+==========================  =================================================
+File                        Change
+==========================  =================================================
+``rtl/vtx_presel.sv``       ``r0_restart`` and the new ``s1_first`` condition
+``model/vtx_model_pkg.sv``  ``add_record``, which adds an accepted record to
+                            the open event and restarts it on ``trk_sop``
+``tb/balvi_vtx_tb.sv``      The track monitor calls ``add_record``, and the
+                            new run ``restart`` sends events again from
+                            ``trk_sop``
+``design.json``             The bench run ``+test=restart +seed=11``
+``doc/spec.rst``            The framing rules, the cut sampling and the
+                            32-track limit
+==========================  =================================================
+
+Running the bench case
+----------------------
+
+Run the new case with the patched RTL:
+
+.. code-block:: sh
+
+   make bench RUN=restart VERIFY_DIR=WORK/verify
+
+To see it fail against the released RTL, apply the patch without its RTL part
+and run the same command:
+
+.. code-block:: sh
+
+   git apply --exclude=rtl/vtx_presel.sv eco/trial.patch
+
+The run ``restart`` sends 12 events that are restarted after part of their
+records, then restarts on the second record, on the last record and twice in
+a row, then 30 passing tracks followed by a restart with 12, which must not
+overflow, and an overflow after a restart. The run ``sizes`` already sends
+``trk_sop`` inside an open event, so it also fails against the released RTL.
+
+==============  ===================  ======================================
+RTL             Runs                 Result
+==============  ===================  ======================================
+Released        ``restart``          FAIL, 17 checks failed
+Released        all 13               11 pass, ``restart`` and ``sizes`` fail
+Patched         all 13               13 pass
+==============  ===================  ======================================
+
+The failing run reports wrong pair indices, and a wrong overflow flag for the
+event that restarts after 30 tracks::
+
+   BENCH FAIL at 46514.1 ns: event 0 record 0: expected key=1054075 i=0 j=3 length=14350 mass=1 overflow=0 last=0, got key=1054075 i=0 j=4 length=14350 mass=1 overflow=0 last=0
+   BENCH FAIL at 53345.7 ns: event 15 record 0: expected key=863669 i=7 j=10 length=16058 mass=20 overflow=0 last=0, got key=3569854 i=0 j=12 length=13370 mass=13 overflow=1 last=0
+   BENCH FAIL at 55579.8 ns: GEOM_REJECTS reads 378, expected 137
+   test=restart,seed=11: FAIL in 1 s
+
+With the patched RTL the run ends as follows::
+
+   [53958.1 ns] counters: 17 events, 137 geometry rejects, 111 records
+   [54010.9 ns] 17 events and 111 records checked in 8119 clk cycles
+   BENCH PASS
+   test=restart,seed=11: pass in 1 s
+
+The reset simulation (``make reset-sim``) also passes with the patched RTL. The
+runs ``restart`` and ``sizes`` were built and run with the patched RTL in
+Verilator 5.046 as well (``verilator --binary --timing`` on the bench's file
+list) and passed. Verilator was not run on the released RTL.
+
+Change list
+-----------
+
+The change is carried out on the release 1.2 layout by ``trial_changes.tcl``,
+written by hand. It uses cluster 050 of the spare map (specification,
+section Spare cells; Spare clusters), which lies at (70, 549) um between the
+track inputs on the west edge and the framing registers, so that only the
+net into ``s1_first`` is long.
+
+=======================================  ====================================
+Net of the release 1.2 netlist           Signal
+=======================================  ====================================
+``net37837``                             ``trk_valid`` behind its input buffer
+``net37836``                             ``trk_sop`` behind its input buffer
+``net37938``                             ``trk_ready`` ahead of its output
+                                         buffer
+``u_presel.open_q``                      Q of ``u_presel.open_q``
+``u_presel.r0_first``                    Q of ``u_presel.r0_first``, which
+                                         drives D of ``u_presel.s1_first``
+``net32352``                             A branch of the core reset beside
+                                         the cluster
+=======================================  ====================================
+
+The list frees the used spare inputs from their ties, then connects:
+
+==================  =========  ==============================================
+Spare cell          Pin        Net
+==================  =========  ==============================================
+``nand_0``          A, B       ``net37837``, ``net37836``
+``nand_0``          Y          new ``trial_valid_sop_n``
+``nand_1``          A, B       ``net37938``, ``u_presel.open_q``
+``nand_1``          Y          new ``trial_ready_open_n``
+``nor_0``           A, B       ``trial_valid_sop_n``, ``trial_ready_open_n``
+``nor_0``           Y          new ``trial_restart_d``
+``flop``            D          ``trial_restart_d``
+``flop``            RESET_B    ``net32352``
+``mux``             A0         ``u_presel.r0_first``
+``mux``             A1, S      the flop's Q (``spare_050_flop_scan_q``)
+``mux``             X          new ``trial_first_or``
+``buffer``          A, X       ``trial_first_or``, new ``trial_s1_first_d``
+==================  =========  ==============================================
+
+D of ``u_presel.s1_first`` moves from ``u_presel.r0_first`` to
+``trial_s1_first_d``. The flop keeps CLK, SCE and SCD, and its Q still feeds
+the next scan input of its chain. A multiplexer with A1 and S on the same net
+gives ``r0_first | r0_restart`` in one cell, and the buffer drives the
+510 um net to ``s1_first``.
+
+The patched synthesis names the new register ``u_presel.r0_restart``, so the
+equivalence step pairs ``spare_050_flop`` with it (the ``# pairs:`` line of
+the list). The ``# spares:`` line names the spare cells in use for the
+floorplan check.
+
+Running the trial
+-----------------
+
+Run the whole trial from committed files with::
+
+   make metal-trial
+
+It copies the committed project into ``build/balvi_vtx/metal_trial``, applies
+the patch there, synthesizes the patched RTL, carries the list out on the
+release layout with the metal-only stage, signs the result off with
+``signoff/balvi_vtx_metal.toml`` and runs the project's checks on it. The
+results are in run record Release 1.2, section Trial change.

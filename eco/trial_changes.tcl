@@ -1,0 +1,51 @@
+# Trial fix change list
+# spares: spare_050_nand_0 spare_050_nand_1 spare_050_nor_0 spare_050_flop spare_050_mux spare_050_buffer
+# pairs: spare_050_flop=u_presel.r0_restart
+
+# Cluster 050 lies at (55, 544) um, between the track inputs on the west edge and the framing
+# registers of the preselection. The hand-written list follows eco/trial_mapping.txt on the
+# release 1.2 netlist, whose nets carry other numbers than release 1.1's.
+
+# Free the spare inputs from their ties
+foreach {role pins} {
+  nand_0 {A B}
+  nand_1 {A B}
+  nor_0 {A B}
+  flop {D RESET_B}
+  mux {A0 A1 S}
+  buffer {A}
+} {
+  foreach pin $pins {
+    metal_disconnect spare_050_$role $pin
+  }
+}
+
+# Restart condition: trk_valid & trk_sop & trk_ready & open_q
+metal_net trial_valid_sop_n
+metal_net trial_ready_open_n
+metal_net trial_restart_d
+metal_connect spare_050_nand_0 A net37837
+metal_connect spare_050_nand_0 B net37836
+metal_connect spare_050_nand_0 Y trial_valid_sop_n
+metal_connect spare_050_nand_1 A net37938
+metal_connect spare_050_nand_1 B u_presel.open_q
+metal_connect spare_050_nand_1 Y trial_ready_open_n
+metal_connect spare_050_nor_0 A trial_valid_sop_n
+metal_connect spare_050_nor_0 B trial_ready_open_n
+metal_connect spare_050_nor_0 Y trial_restart_d
+
+# New register r0_restart on the core reset; its Q keeps feeding the scan chain
+metal_connect spare_050_flop D trial_restart_d
+metal_connect spare_050_flop RESET_B net32352
+
+# First-record flag: s1_first takes r0_first | r0_restart, through the buffer for the long net
+metal_net trial_first_or
+metal_net trial_s1_first_d
+metal_connect spare_050_mux A0 u_presel.r0_first
+metal_connect spare_050_mux A1 spare_050_flop_scan_q
+metal_connect spare_050_mux S spare_050_flop_scan_q
+metal_connect spare_050_mux X trial_first_or
+metal_connect spare_050_buffer A trial_first_or
+metal_connect spare_050_buffer X trial_s1_first_d
+metal_disconnect {u_presel.s1_first$_DFF_PN0_} D
+metal_connect {u_presel.s1_first$_DFF_PN0_} D trial_s1_first_d
