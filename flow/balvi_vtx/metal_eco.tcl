@@ -37,6 +37,38 @@ if {$::env(METAL_STEP) eq "route"} {
     set_global_routing_layer_adjustment $layer $adjustment
   }
   metal_hold_nets $changed
+
+  # Keep the changed nets at the trunk rule's spacing on the trunk's layers. The held trunk wires are
+  # plain shapes to the router, which would otherwise leave only the layer's own spacing to them.
+  set block [ord::get_db_block]
+  set trunk_rule ""
+  foreach rule [$block getNonDefaultRules] {
+    if {[$rule getName] eq "clock_trunk"} {
+      set trunk_rule $rule
+    }
+  }
+  if {$trunk_rule eq ""} {
+    flow_fail "the start layout has no clock_trunk rule"
+  }
+  set widths {}
+  set spacings {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] ne "ROUTING"} {
+      continue
+    }
+    set spacing [$layer getSpacing]
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {[$layer getName] in [split [string map {- " "} $trunk_layers]] && $layer_rule ne "NULL"} {
+      set spacing [$layer_rule getSpacing]
+    }
+    lappend widths [$layer getName] [microns [$layer getWidth]]
+    lappend spacings [$layer getName] [microns $spacing]
+  }
+  create_ndr -name metal_change -width $widths -spacing $spacings
+  foreach name $changed {
+    assign_ndr -ndr metal_change -net $name
+  }
+  flow_log "changed nets kept at [join $spacings { }] um"
   metal_clear_wires $changed
   if {[metal_route [report_path metal_eco.drc.rpt]] > 0} {
     flow_fail "the changed nets are not routed clean, see [report_path metal_eco.drc.rpt]"
@@ -77,7 +109,21 @@ if {$::env(METAL_STEP) eq "route"} {
   }
   close $out
   metal_drop_held_wires
+  foreach name $changed {
+    [$block findNet $name] setNonDefaultRule NULL
+  }
   write_def [file join $scratch_dir routed.def]
+
+  # Drop the spacing rule from the routed segments, whose widths are the layers' own, since the
+  # released DEF does not define it
+  set channel [open [file join $scratch_dir routed.def]]
+  set text [read $channel]
+  close $channel
+  set tapers [regsub -all { TAPERRULE metal_change} $text {} text]
+  set channel [open [file join $scratch_dir routed.def] w]
+  puts -nonewline $channel $text
+  close $channel
+  flow_log "took the spacing rule off $tapers routed segments"
   flow_log "wrote the routed nets to [file join $scratch_dir routed.def]"
 } elseif {$::env(METAL_STEP) eq "load"} {
   # Check the spliced layout
