@@ -112,6 +112,32 @@ if {$kind eq "netlist"} {
     exit 1
   }
   puts "equiv: [llength $golden_flops] flops of $golden, and $spares spare flops taken as spares"
+
+  # Put a constant in place of each unused spare flop. The checker takes unread registers as spares
+  # only when registers are free, where this job pairs them, and refuses a net without a source.
+  # The flop's D sits on a tie and its output reaches only scan inputs, which scan_en at 0 leaves
+  # unread, so a 0 on its output changes no register's next state.
+  set file [file join $run_dir in net.v]
+  set in [open $file r]
+  set text [read $in]
+  close $in
+  set replacements {}
+  foreach {instance outputs} [regexp -all -inline {\n\s*sg13g2_\w+\s+spare_\d+_flop\s*\(([^;]*)\);} $text] {
+    set assigns {}
+    foreach {all net} [regexp -all -inline {\.Q_?N?\(\s*(\\\S+\s|[^\s()]+)\s*\)} $outputs] {
+      lappend assigns "assign [string trim $net] = 1'b0;"
+    }
+    lappend replacements $instance "\n  [join $assigns {\n  }]"
+  }
+  if {[llength $replacements] / 2 != $spares} {
+    puts "equiv: ERROR: found [expr {[llength $replacements] / 2}] of $spares spare flops in $file"
+    exit 1
+  }
+  set text [string map $replacements $text]
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+  puts "equiv: put constants in place of $spares unused spare flops in $file"
 }
 
 proc quoted {items} {
@@ -140,7 +166,6 @@ if {$kind eq "rtl"} {
   puts $job {hints: ['in/stages']}
 } else {
   puts $job "mode: strict"
-  puts $job "unread: spare"
 }
 puts $job {clock: ['clk', 'hclk']}
 puts $job "control_rule: off"
