@@ -2,7 +2,8 @@ Scan and equivalence
 ====================
 
 Every one of the 25,835 flip-flops of ``balvi_vtx`` is a mux-scan flop
-(``sg13g2_sdfrbpq_1`` or ``_2``) in the layout. The RTL only carries the scan
+(``sg13g2_sdfrbpq_1`` or ``_2``) in the layout, and so is each of the 224
+spare flops (``sg13g2_sdfrbp_1``, specification, section Spare cells). The RTL only carries the scan
 ports. The layout swaps each flop for its scan twin after the floorplan, with
 ``SCE`` on ``scan_en``, and stitches the chains by location after the first
 global placement. Each chain holds the flops of one clock domain, so no chain
@@ -23,12 +24,16 @@ that went in that many shift clocks earlier.
 =========  ==========  ============  ======
 Chains     Clock       Flops         Count
 =========  ==========  ============  ======
-0 to 30    ``clk``     825 or 826    31
-31         ``hclk``    237           1
+0 to 30    ``clk``     827 to 842    31
+31         ``hclk``    242           1
 =========  ==========  ============  ======
 
-Chains 0, 3, 7, 11, 15, 19, 23 and 27 hold 825 flops and the other ``clk``
-chains 826. No chain inverts, and no chain ends on the first stage of a
+The stitch shares the flops of each clock out evenly (825 or 826 on a ``clk``
+chain, 237 on the ``hclk`` chain). The place stage then puts each spare flop
+behind the nearest flop of its clock that is not the last of its chain, which
+lengthens the chains unevenly. Chain 0 is the longest, with 842 flops, and the
+26,059 flops of release 1.2 all lie on a chain (run record Release 1.2). No
+chain inverts, and no chain ends on the first stage of a
 synchronizer (a flop whose data comes from a flop of the other clock or from a
 tie cell). ``build/scansim/scan_chains.txt`` lists every chain with its last
 flop after each ``make scan-sim``.
@@ -83,7 +88,13 @@ netlist that it writes from ``3_place.odb`` into ``build/eq/net``, else
    ``1_synth.v`` byte for byte. Registers are matched freely, because
    synthesis merged and dropped some.
 #. The layout netlist against ``1_synth.v``, register by register, since the
-   layout renames no flop.
+   layout renames no flop. A flop of the layout that ``1_synth.v`` lacks
+   must be a spare (``spare_NNN_flop``), or the step stops. Each unused spare
+   flop is replaced in the checker's copy by a 0 on its output: its D sits on
+   a tie, and its output reaches only scan inputs, which ``scan_en`` at 0
+   leaves unread. After a metal-only change, ``EQUIV_PAIRS`` gives the used
+   spare flop the name of the register that the change adds, so that the two
+   pair (``spare_050_flop=u_presel.r0_restart`` in the trial of release 1.2).
 
 Both steps hold ``scan_en`` and ``test_mode`` at 0, take ``scan_out`` off both
 sides (the RTL ties it low), list ``clk`` and ``hclk`` as clocks and compare
@@ -93,7 +104,8 @@ the time budget (``EQUIV_WALL``, 3,600 s). Each step leaves its job, log and
 report in ``build/eq/rtl`` or ``build/eq/netlist``.
 
 Fill cells, which have no pins, are dropped from the final netlist, and the
-24 antenna diodes (``sg13g2_antennanp``), which only load a net, are let off.
+cells that only load a net, such as antenna diodes (``sg13g2_antennanp``) and
+the unused spare gates on their ties, are let off.
 
 A direct proof of a placed netlist against the RTL was tried first. It passed
 on an early placement in 53 s, but on a later one it gave no answer in the

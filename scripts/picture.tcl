@@ -96,6 +96,17 @@ proc draw_picture {} {
     add_label -position [list $x $y] -anchor center -color white -size 12 [macro_label [$inst getName]]
   }
 
+  # Mark each spare cluster at its flop
+  set clusters 0
+  foreach inst [$block getInsts] {
+    if {[regexp {^spare_\d+_flop$} [$inst getName]]} {
+      set box [$inst getBBox]
+      add_label -position [list [expr {[$box xMax] / double($scale)}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $scale}]] \
+        -anchor center -color white -size 22 "+"
+      incr clusters
+    }
+  }
+
   # Write the legend into the empty notch
   set die [$block getDieArea]
   set x [expr {([$die xMin] + 0.55 * [$die dx]) / $scale}]
@@ -109,6 +120,10 @@ proc draw_picture {} {
   }
   set y [expr {$y - $step}]
   add_label -position [list $x $y] -anchor "left center" -color "#a0a0a0" -size 14 "clock tree, repair and other cells"
+  if {$clusters > 0} {
+    set y [expr {$y - $step}]
+    add_label -position [list $x $y] -anchor "left center" -color white -size 14 "+ spare cluster ($clusters)"
+  }
 
   save_image -resolution 1.4 $png_file
 }
