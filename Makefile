@@ -163,7 +163,7 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-project-checks: check-floorplan floorplan-faults clock-report trunk-report sram-paths scan-sim reset-sim equiv
+project-checks: check-floorplan floorplan-faults metal-eco-fault clock-report trunk-report sram-paths scan-sim reset-sim equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off
 # checks beside the project's own. Sign-off's routing check is left to make signoff: it takes over
