@@ -1,7 +1,7 @@
 Design review
 =============
 
-Two reviews of the plan found the faults below, each with a failing case.
+Three reviews of the plan found the faults below, each with a failing case.
 The plan was changed as stated, and every finding is covered by a testbench
 run, an assertion or a flow run. Run names are the testbench's ``+test=``
 names (see Verification, section Runs).
@@ -183,3 +183,64 @@ was checked against the design as it then stood.
        cut write completes only once the core holds the value and applies
        from the next event.
      - ``tables`` changes a cut during an event.
+
+Spare cells and metal-only changes
+----------------------------------
+
+The plan for spare cells and a metal-only change was reviewed once, before
+the design work of release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - serious
+     - A plain spare flip-flop used by a change is in no scan chain and on
+       no balanced leaf (leaves carry up to 8 sinks and a change may add no
+       buffer), so the fixed logic loses full scan and its clock is
+       unbalanced.
+     - Each cluster's flip-flop is a scan flip-flop with a reset, on its
+       region's tree and stitched into a chain from the start, data input
+       on a tie. A change reconnects data, output and reset only.
+     - Scan shift simulation and clock check on the release 1.2 layout and
+       on the trial change (run record Release 1.2, sections Spare cells
+       and Trial change).
+   * - S2
+     - serious
+     - The project's equivalence step pairs registers by name and refuses
+       unread registers, so unused spares fail it, and the used spare
+       matches no register of the patched synthesis.
+     - The step takes unused spare registers as spares and, in a change,
+       gives the used spare the name of the new register.
+     - Equivalence on the release 1.2 layout and on the trial change (run
+       record Release 1.2).
+   * - S3
+     - serious
+     - A rerouted long net into a small spare input breaks the antenna
+       ratio, and the flow's mend, a diode, is a new base-layer cell.
+     - Each cluster holds a free antenna diode. The metal-only stage mends
+       a fault with that diode and stops on any fault left.
+     - Antenna check of the trial change (run record Release 1.2, section
+       Trial change).
+   * - S4
+     - serious
+     - The new register one spare gate behind another register misses hold
+       at the fast corner, and the change can add no delay cell.
+     - Each cluster holds two delay cells for hold.
+     - Hold at every corner in the trial's sign-off (run record Release
+       1.2, section Trial change).
+   * - S5
+     - serious
+     - The change's routing moves neighbouring wires and the clock trunks.
+       A trunk pin reached by a longer jog breaks the pin-access limit,
+       which the ECO stage mends only by moving cells.
+     - The metal-only stage holds every other net's wiring, reports any
+       that moved, and the trunk check passes after it.
+     - Trunk check and moved-net report of the trial change (run record
+       Release 1.2, section Trial change).
