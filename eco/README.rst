@@ -35,7 +35,7 @@ Files
 =======================  ====================================================
 File                     Contents
 =======================  ====================================================
-``trial.patch``          RTL, model, bench, ``design.json`` and specification
+``trial.patch``          RTL, model, bench and specification
 ``trial_changes.tcl``    Change list for the metal-only stage, by hand
 =======================  ====================================================
 
@@ -59,21 +59,24 @@ File                        Change
 ``model/vtx_model_pkg.sv``  ``add_record``, which adds an accepted record to
                             the open event and restarts it on ``trk_sop``
 ``tb/balvi_vtx_tb.sv``      The track monitor calls ``add_record``, and the
-                            new run ``restart`` sends events again from
-                            ``trk_sop``
-``design.json``             The bench run ``+test=restart +seed=11``
+                            run ``sizes`` ends with events sent again from
+                            ``trk_sop`` (``send_restarts``)
 ``doc/spec.rst``            The framing rules, the cut sampling and the
                             32-track limit
 ==========================  =================================================
 
+The bench keeps its twelve runs, the most that the specification's limits
+allow, so the new case joins the run ``sizes``, which already sends
+``trk_sop`` inside an open event.
+
 Running the bench case
 ----------------------
 
-Run the new case with the patched RTL:
+Run the case with the patched RTL:
 
 .. code-block:: sh
 
-   make bench RUN=restart VERIFY_DIR=WORK/verify
+   make bench RUN=sizes VERIFY_DIR=WORK/verify
 
 To see it fail against the released RTL, apply the patch without its RTL part
 and run the same command:
@@ -82,39 +85,34 @@ and run the same command:
 
    git apply --exclude=rtl/vtx_presel.sv eco/trial.patch
 
-The run ``restart`` sends 12 events that are restarted after part of their
-records, then restarts on the second record, on the last record and twice in
-a row, then 30 passing tracks followed by a restart with 12, which must not
-overflow, and an overflow after a restart. The run ``sizes`` already sends
-``trk_sop`` inside an open event, so it also fails against the released RTL.
+After its own events, ``sizes`` now sends 12 events that are restarted after
+part of their records, then restarts on the second record, on the last record
+and twice in a row, then 30 passing tracks followed by a restart with 12,
+which must not overflow, and an overflow after a restart.
 
 ==============  ===================  ======================================
 RTL             Runs                 Result
 ==============  ===================  ======================================
-Released        ``restart``          FAIL, 17 checks failed
-Released        all 13               11 pass, ``restart`` and ``sizes`` fail
-Patched         all 13               13 pass
+Released        ``sizes``            FAIL, 19 checks failed
+Patched         all 12               12 pass (144 cycles an event, latency
+                                     32 cycles)
 ==============  ===================  ======================================
 
-The failing run reports wrong pair indices, and a wrong overflow flag for the
-event that restarts after 30 tracks::
+The failing run reports wrong pair indices and records for the restarted
+events::
 
-   BENCH FAIL at 46514.1 ns: event 0 record 0: expected key=1054075 i=0 j=3 length=14350 mass=1 overflow=0 last=0, got key=1054075 i=0 j=4 length=14350 mass=1 overflow=0 last=0
-   BENCH FAIL at 53345.7 ns: event 15 record 0: expected key=863669 i=7 j=10 length=16058 mass=20 overflow=0 last=0, got key=3569854 i=0 j=12 length=13370 mass=13 overflow=1 last=0
-   BENCH FAIL at 55579.8 ns: GEOM_REJECTS reads 378, expected 137
-   test=restart,seed=11: FAIL in 1 s
+   BENCH FAIL at 53332.4 ns: event 13 record 0: expected key=633 i=0 j=1 length=535 mass=43 overflow=0 last=1, got key=3280315 i=3 j=6 length=15079 mass=7 overflow=0 last=0
+   BENCH FAIL at 54569.7 ns: event 16 record 0: expected key=940922 i=17 j=18 length=13454 mass=9 overflow=0 last=0, got key=940922 i=23 j=24 length=13454 mass=9 overflow=0 last=0
+   bench: 0 of 1 runs passed
 
-With the patched RTL the run ends as follows::
+With the patched RTL every run passes::
 
-   [53958.1 ns] counters: 17 events, 137 geometry rejects, 111 records
-   [54010.9 ns] 17 events and 111 records checked in 8119 clk cycles
-   BENCH PASS
-   test=restart,seed=11: pass in 1 s
+   test=sizes: pass in 3 s
+   bench: 12 of 12 runs passed
 
-The reset simulation (``make reset-sim``) also passes with the patched RTL. The
-runs ``restart`` and ``sizes`` were built and run with the patched RTL in
-Verilator 5.046 as well (``verilator --binary --timing`` on the bench's file
-list) and passed. Verilator was not run on the released RTL.
+The reset simulation (``make reset-sim``) also passes with the patched RTL.
+The sign-off of the trial runs the bench in Verilator too (run record
+Release 1.2, section Trial change).
 
 Change list
 -----------

@@ -1,19 +1,5 @@
-diff --git a/design.json b/design.json
-index 77bff8d..458117c 100644
---- a/design.json
-+++ b/design.json
-@@ -74,7 +74,8 @@
-       "+test=tables",
-       "+test=saturate",
-       "+test=geometry",
--      "+test=round_boundary"
-+      "+test=round_boundary",
-+      "+test=restart +seed=11"
-     ]
-   },
-   "spec": "doc/spec.rst",
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 51ca21f..4c0ee03 100644
+index 65ff2cc..bb4c00f 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -143,8 +143,16 @@ rising edge of ``clk``. Framing:
@@ -116,7 +102,7 @@ index 18758c6..1b5189e 100644
        s1_slot  <= r0_slot;
      end
 diff --git a/tb/balvi_vtx_tb.sv b/tb/balvi_vtx_tb.sv
-index 9d720c5..2939ad1 100644
+index 9d720c5..433ec2f 100644
 --- a/tb/balvi_vtx_tb.sv
 +++ b/tb/balvi_vtx_tb.sv
 @@ -354,14 +354,8 @@ module balvi_vtx_tb;
@@ -136,17 +122,17 @@ index 9d720c5..2939ad1 100644
      if (eop)
        close_frame(eop_period);
    endfunction
-@@ -966,6 +960,52 @@ module balvi_vtx_tb;
+@@ -963,9 +957,51 @@ module balvi_vtx_tb;
+       send_record(records[k], k % 3 == 0, k == records.size() - 1);
+     send_record(make_track(1), 1'b1, 1'b1);
+     send_event(3, 1);
++    send_restarts();
      check_counters();
    endtask
  
-+  task automatic test_restart();
++  task automatic send_restarts();
 +    logic [127:0] records[$];
 +    int sent;
-+    load_tables(0, 1);
-+    narrow_window();
-+    set_run(1);
-+
 +    $display("[%0t] events sent again from trk_sop after part of them", $realtime);
 +    for (int e = 0; e < 12; e++) begin
 +      make_event(records, int'(random_range(2, 24)), int'(random_range(0, 3)));
@@ -183,17 +169,8 @@ index 9d720c5..2939ad1 100644
 +    foreach (records[k])
 +      send_record(records[k], k == 0, 1'b0);
 +    send_event(36, 2);
-+    check_counters();
 +  endtask
 +
    task automatic test_mixed();
      load_tables(0, 1);
      narrow_window();
-@@ -1569,6 +1609,7 @@ module balvi_vtx_tb;
-       "random_tables":  test_random_tables();
-       "stalls":         test_stalls();
-       "sizes":          test_sizes();
-+      "restart":        test_restart();
-       "mixed":          test_mixed();
-       "reset_core":     test_reset_core();
-       "reset_fabric":   test_reset_fabric();
