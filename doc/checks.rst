@@ -683,9 +683,12 @@ in ns. Every comparison runs even if another fails.
 counted, the range of each difference in ps, the largest difference and the
 result, and the target fails if any row fails or has no result.
 
-On the release 1.1 views the shift models came within 24.0 ps of the block
-(``scan_out[9]`` at slow). A shift model with one arc raised by 50 ps,
-lowered by 10 ps, or added on an untimed input failed the check.
+On the release 1.2 views the func models and the typ and fast shift models
+passed, and the slow shift model read ``scan_out[9]`` 25.9 ps late, 0.9 ps
+over the limit on the pessimistic side, so the check fails (run record
+Release 1.2). A shift model with one arc raised by 50 ps, lowered by 10 ps,
+or added on an untimed input failed the check when it was written (run
+record Release 1.2).
 
 Chip-top trial
 --------------
@@ -737,9 +740,9 @@ left untimed. Every session runs even if another fails, and
 ``chip_top_timing.rpt`` gives one row for each mode and corner with the
 worst setup and hold slack, the SDC messages and the gaps.
 
-On the release 1.1 views the top routed clean with 51,292 um of wire and met
+On the release 1.2 views the top routed clean with 51,303 um of wire and met
 setup and hold in both modes at every corner. The worst hold slack was
-+0.101 ns, in mode shift at fast.
++0.099 ns, in mode shift at fast (run record Release 1.2).
 
 Metal-only changes
 ------------------
@@ -821,7 +824,7 @@ Report                            Contents
 
 On the release 1.1 layout a test change of six nets routed clean in about 6
 minutes, with no other net moved. On the release 1.2 layout the trial
-change list rewired 15 nets, 5 of them new, and routed them in 72 s with 0
+change list rewired 15 nets, 5 of them new, and routed them with 0
 violations and no antenna fault. No other net and no DEF section differed
 from the start (run record Release 1.2, section Trial change).
 
@@ -897,37 +900,37 @@ wires.
 Results
 -------
 
-The figures below come from the final layout of the release 1.1 run (run
-record Release 1.1), on sign-off's parasitics. The clock check gives:
+The figures below come from the final layout of the release 1.2 run (run
+record Release 1.2), on sign-off's parasitics. The clock check gives:
 
 ======  ======  ==================  =========  =========  ===========================
 Clock   Corner  Registers (ns)      Mean (ns)  Skew (ns)  Macro read clock lead (ns)
 ======  ======  ==================  =========  =========  ===========================
-clk     slow    2.030 to 2.313      2.153      0.283      0.177 to 0.352
-clk     typ     1.217 to 1.414      1.309      0.197      0.105 to 0.205
-clk     fast    0.807 to 0.971      0.882      0.164      0.062 to 0.132
-hclk    slow    0.636 to 0.654      0.646      0.018
-hclk    typ     0.377 to 0.395      0.387      0.018
-hclk    fast    0.246 to 0.263      0.255      0.017
+clk     slow    1.999 to 2.233      2.121      0.233      0.278 to 0.391
+clk     typ     1.211 to 1.376      1.290      0.166      0.164 to 0.230
+clk     fast    0.809 to 0.939      0.870      0.130      0.108 to 0.152
+hclk    slow    0.676 to 0.700      0.688      0.025
+hclk    typ     0.401 to 0.422      0.410      0.021
+hclk    fast    0.261 to 0.279      0.268      0.019
 ======  ======  ==================  =========  =========  ===========================
 
 =================  ================================================================
 Check              Result
 =================  ================================================================
-Clock              Passes at slow, typ and fast. ``clk`` reaches 25,598 registers
-                   and 16 macro clock pins, and its latest sink is a register at
-                   every corner, so its insertion delay is 2.313 ns at slow.
-                   ``hclk`` reaches 237 registers. The 16 BIST clock pins are
-                   tied off.
-Trunk              Passes. 1,195 ``clk`` and ``hclk`` trunk nets are on the rule
-                   and routed on Metal4 and Metal5 at 0.40 um, none failing,
-                   longest pin-access piece 0.94 um, least spacing 0.420 um,
-                   worst trunk slew 0.255 ns
-SRAM read paths    Passes, 398 paths, worst slack +0.30 ns
+Clock              Passes at slow, typ and fast. ``clk`` reaches 25,817 registers,
+                   219 spare flops among them, and 16 macro clock pins, and its
+                   latest sink is a register at every corner, so its insertion
+                   delay is 2.233 ns at slow. ``hclk`` reaches 242 registers, 5
+                   spare flops among them. The 16 BIST clock pins are tied off.
+Trunk              Passes. 1,047 trunk nets are on the rule and routed on Metal4
+                   and Metal5 at 0.40 um, none failing, longest pin-access piece
+                   0.89 um, least spacing 0.420 um, worst trunk slew 0.281 ns
+SRAM read paths    Passes, 398 paths, worst slack +0.346 ns
 =================  ================================================================
 
-The flow timed the same layout on sign-off's parasitics at +0.300 ns of
-setup and +0.050 ns of hold.
+The flow timed the same layout on sign-off's parasitics at +0.346 ns of
+setup and +0.064 ns of hold. On release 1.1 the ``clk`` skew was 0.283,
+0.197 and 0.164 ns (run record Release 1.1).
 
 In release 1.0 the checks timed the flow's own extraction, which gave the
 wide trunk wires about a third of sign-off's resistance. They passed the

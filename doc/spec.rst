@@ -466,7 +466,9 @@ mm2 in the 12 SRAM macros. Each lane takes about 37,700 cells. Release 1.1
 synthesizes on the flow platform's standard-cell Liberty, which sign-off
 reads, and gives 157,425 cells, of which 25,835 are flip-flops, with
 2.512 mm2 of standard-cell area (3.382 mm2 with the macros) and about
-37,100 cells in each lane (run record Release 1.1).
+37,100 cells in each lane (run record Release 1.1). Release 1.2 synthesizes
+the same netlist, and its layout adds 224 spare clusters of 17 cells (3,808
+cells, 50,803 um2, section Spare cells).
 
 ``LANES`` is 4 because four is the smallest count that meets the throughput.
 A 32-track event has 496 pairs and a beat forms at most one pair in each
@@ -496,7 +498,9 @@ the floorplan's netlist filled 68.8% of the L with the scan flip-flops
 counted and 71.3% with the tie cells too. The clock tree and the repairs add
 the rest, and the placed design fills the figure that the floorplan check
 reports: 73.4% on the first full pass and 73.3% on the closure run (run
-records First full pass and Closure).
+records First full pass and Closure). The check now reads the final layout,
+which fills 74.9% of the L in release 1.1 and 75.8% in release 1.2 with its
+spare cells (run record Release 1.2).
 
 =====================  ==========================
 Item                   Size
