@@ -1,6 +1,11 @@
 Chip-top trial
 ==============
 
+This record covers the trial on the abstract of release 1.0, which
+stopped at global routing. The trial now routes the top in detail and times
+it through the views; its run on release 1.2 is in run record Release 1.2,
+section Views and the chip-top trial.
+
 The trial reads the block's abstract into a small chip top with the layout
 tool (``scripts/chip_top_trial.tcl``), to see how the chip's tools treat the
 notch. It ran on the abstract of the views run on the closure layout of

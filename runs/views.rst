@@ -1,6 +1,10 @@
 Views
 =====
 
+This record covers the views of release 1.0. Those of release 1.2, with the
+shift models compared too, are in run record Release 1.2, section Views and
+the chip-top trial.
+
 The hand-off views of release 1.0 were built in the clean checkout of the
 closure run (commit 33deac7, run record Closure), after its sign-off and
 release runs, by ``make views VIEW_THREADS=4`` (5 minutes 48 seconds). Both
