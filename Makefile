@@ -185,7 +185,7 @@ ci-function:
 ci-layout:
 	$(MAKE) finish
 	@echo "ci: layout ended at $$(date +%T)"
-	$(MAKE) -j 3 ci-checks
+	$(MAKE) -j 5 ci-checks
 
 ci-checks: ci-early ci-routed project-checks
 
