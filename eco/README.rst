@@ -133,8 +133,8 @@ Net of the release 1.2 netlist           Signal
 ``u_presel.open_q``                      Q of ``u_presel.open_q``
 ``u_presel.r0_first``                    Q of ``u_presel.r0_first``, which
                                          drives D of ``u_presel.s1_first``
-``net32352``                             A branch of the core reset beside
-                                         the cluster
+``net32401``                             A branch of the core reset beside
+                                         the cluster, with six loads
 =======================================  ====================================
 
 The list frees the used spare inputs from their ties, then connects:
@@ -149,7 +149,7 @@ Spare cell          Pin        Net
 ``nor_0``           A, B       ``trial_valid_sop_n``, ``trial_ready_open_n``
 ``nor_0``           Y          new ``trial_restart_d``
 ``flop``            D          ``trial_restart_d``
-``flop``            RESET_B    ``net32352``
+``flop``            RESET_B    ``net32401``
 ``mux``             A0         ``u_presel.r0_first``
 ``mux``             A1, S      the flop's Q (``spare_050_flop_scan_q``)
 ``mux``             X          new ``trial_first_or``

@@ -36,7 +36,7 @@ metal_connect spare_050_nor_0 Y trial_restart_d
 
 # New register r0_restart on the core reset; its Q keeps feeding the scan chain
 metal_connect spare_050_flop D trial_restart_d
-metal_connect spare_050_flop RESET_B net32352
+metal_connect spare_050_flop RESET_B net32401
 
 # First-record flag: s1_first takes r0_first | r0_restart, through the buffer for the long net
 metal_net trial_first_or
