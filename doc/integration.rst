@@ -60,6 +60,27 @@ use this resistance. A figure worked from the LEF, or an extractor that
 scales resistance with width, gives the trunk less delay than sign-off
 gives it.
 
+In sign-off's whole-layout extraction, 249 default-width nets of release 1.2
+read between 7.5 and 99 ohm less wire resistance than their length gives
+(run record Release 1.2, section Nets that read too little resistance, which
+lists every net with its length, its resistance expected and read, and its
+slack). The extractor leaves out the resistance of a stretch of Metal2 or
+Metal4 wire that has same-layer neighbours about four tracks away on both
+sides. The hand-off SPEF carries the same values. Put back, the missing
+resistance changes no slack by more than 10.6 ps (``net20017``), and the
+worst slack through these nets stays at +0.558 ns for setup at slow and
++0.095 ns for hold at fast.
+
+Two margin analyses time the release 1.2 layout in the flow's timer, beside
+sign-off and not as sign-off (run record Release 1.2, section Margin
+analyses). On the extraction from the LEF's sheet resistance every net reads
+a little more wire resistance, and the worst setup falls from +0.346 to
++0.338 ns at slow, while hold stays at +0.086 ns or more. With the PDK's
+standard-cell Liberty (revision 0.1.4, graded as the kit grade grades the
+platform's) the worst setup falls to +0.167 ns at slow, and the worst hold
+to +0.060 ns at fast. Every slack of both analyses is positive, in both modes
+at every corner.
+
 The corners use the flow platform's standard-cell Liberty (revision 0.1.3,
 the one that sign-off reads) and the PDK's SRAM Liberty, at slow_1p08V_125C,
 typ_1p20V_25C and fast_1p32V_m40C (the SRAMs at fast_1p32V_m55C), and the
@@ -85,9 +106,14 @@ notch and TopMetal2 over the whole block. The placer and the overlap checks
 see the macro's whole box, so they keep standard cells out of the notch and
 report a macro placed there as an overlap. Place the link receiver in the
 notch by hand with a fixed status, and check it against the obstructions
-rather than the box. The chip-top trial (run record Chip-top trial) placed a
-stand-in of the notch's size less 20 um on each side and routed nets over the
-notch on Metal2 to Metal5 and across the block on TopMetal2.
+rather than the box. The chip-top trial (``make chip-top-trial``, run records
+Chip-top trial and Release 1.2) places a stand-in of the notch's size less
+20 um on each side, gives every signal pin of the block a top port, routes
+the top in detail and times it through the timing models and the hand-off
+SDC of each mode. On the release 1.2 views it routed 51,303 um with no router
+or antenna violation, read the hand-off SDC files without a warning, left no
+gap at the block's pins, and met setup and hold in both modes at every corner
+(worst hold +0.099 ns, shift at fast).
 
 TopMetal2 is a horizontal layer, so your wires can cross the block on it from
 west to east only. A north-to-south wire must pass through the notch or go
@@ -308,31 +334,42 @@ ports at 40 ns. These inputs have no arcs, because the block does not read
 them: ``trk_data[127:112]``, ``ahb_hburst``, ``ahb_hprot`` and
 ``ahb_htrans[0]``.
 
-``make views`` compares each func model with the block's own timing at its
-corner, on the same SPEF, port by port (``make views-compare``). A model
-figure may differ from the block's by 25 ps, and may be optimistic by 5 ps at
-most. On the release 1.1 views every corner passed, on 172 timed inputs and
-101 outputs (run record Release 1.1).
+``make views`` compares each model of both modes with the block's own timing
+at its corner, on the same SPEF, port by port (``make views-compare``). A
+model figure may differ from the block's by 25 ps, and may be optimistic by
+5 ps at most. On the release 1.2 views every func model passed, on 172 timed
+inputs and 101 outputs, and so did the shift models at typ and fast (run
+record Release 1.2). The slow shift model failed on one output by 0.9 ps on
+the pessimistic side: ``scan_out[9]`` reads 25.9 ps late.
 
-======  =============  =============  ================  =================
-Corner  Setup (ps)     Hold (ps)      Late output (ps)  Early output (ps)
-======  =============  =============  ================  =================
-slow    -0.1 to +1.1   -0.1 to +0.1   +5.2 to +19.4     -0.1 to +0.1
-typ     -0.1 to +1.2   -0.1 to 0.0    +0.2 to +2.9      -0.4 to +0.1
-fast    -0.1 to +1.8   -0.1 to +0.1   +0.3 to +2.2      -0.1 to +0.1
-======  =============  =============  ================  =================
+======  =====  =============  =============  ================  =================
+Corner  Mode   Setup (ps)     Hold (ps)      Late output (ps)  Early output (ps)
+======  =====  =============  =============  ================  =================
+slow    func   0.0 to +0.8    -0.1 to +0.1   +4.7 to +17.7     -0.2 to +0.1
+typ     func   -0.1 to +1.6   0.0 to 0.0     +0.1 to +2.9      -0.4 to +0.1
+fast    func   -0.1 to +1.6   -0.1 to +0.1   +0.3 to +1.9      -0.1 to +0.1
+slow    shift  -0.1 to +0.1   -0.1 to 0.0    +4.7 to +25.9     -1.4 to +0.1
+typ     shift  0.0 to +0.1    0.0 to 0.0     +0.1 to +2.9      -0.9 to +0.1
+fast    shift  0.0 to 0.0     0.0 to 0.0     +0.3 to +1.9      -0.2 to +0.1
+======  =====  =============  =============  ================  =================
 
 The differences are the model's figure less the block's, so a positive
 setup, hold or late output and a negative early output are pessimistic. The
 layout tool writes the clock-to-output arcs without the derates, which it
 keeps in the port checks. The views script therefore scales each output's
 early arc by 0.95 and its late arc by the late cell derate (1.113 at slow,
-1.05 otherwise). Nets are derated by 1.05 only, so the slow late arcs are up
-to 19.4 ps pessimistic. On the release 1.0 views the early outputs read up
-to 15.2 ps pessimistic at slow (run record Views); on release 1.1 they agree
-within 0.4 ps. Why they moved was not looked into.
+1.05 otherwise). Nets are derated by 1.05 only, so the slow late arcs are
+pessimistic by the wire's share of each arc, most on the scan outputs, whose
+last flops drive long wires: ``scan_out[9]`` comes out 25.9 ps late in the
+slow shift model, over the check's 25 ps. That model is safe for you to use,
+but the check fails on it, and release 1.2 lists it as a miss. A fix would
+scale the cell and wire parts of each arc apart. On the release 1.0 views the
+early outputs read up to 15.2 ps pessimistic at slow (run record Views); on
+releases 1.1 and 1.2 they agree within 1.4 ps.
 
-The shift models were not compared.
+The shift models time the scan ports against the 40 ns shift clock and carry
+the functional outputs as well, which the shift SDC sets false. The check
+compares those arcs with the block's unconstrained arrival.
 
 What the block leaves to you
 ----------------------------
@@ -358,8 +395,16 @@ Capture and test patterns      Capture is not timed as a mode of its own, and no
 Later changes
 -------------
 
-A change to the routed block is made in the ECO stage (``make eco``). The
-stage (``flow/balvi_vtx/eco.tcl``) reads the routed database
+A later change takes one of two forms. A timing change keeps the logic and may
+move, resize and add cells, so it needs new base layers. A logic fix that the
+spare cells can carry keeps every cell where it is and changes the metal
+layers alone.
+
+Timing changes
+~~~~~~~~~~~~~~
+
+A timing change to the routed block is made in the ECO stage (``make eco``).
+The stage (``flow/balvi_vtx/eco.tcl``) reads the routed database
 ``5_route.odb``, applies the commands listed in
 ``flow/balvi_vtx/eco_changes.tcl``, or in the file that ``ECO_CHANGES``
 names, and routes them together with the nets of any violation that the
@@ -374,14 +419,12 @@ wires. It writes ``5_eco.odb``, from which ``make finish`` writes the final
 layout, and its report lists every resized, added and removed cell and every
 rerouted net.
 
-The list of commands is empty in release 1.1. The 12 hold pads of release
-1.0, delay cells on pins copied from a sign-off report, are gone, because
-the stage now repairs hold on sign-off's own parasitics. Do not put a pin
-list from a sign-off report into the list. The release 1.1 layout entered
-the repair at +0.300 ns of setup and +0.050 ns of hold, so no round was run
-(run record Release 1.1).
+The list of commands is empty in releases 1.1 and 1.2. Do not put a pin list
+from a sign-off report into it, because the stage repairs hold on sign-off's
+own parasitics. The release 1.2 layout entered the repair at +0.346 ns of
+setup and +0.064 ns of hold, so no round was run (run record Release 1.2).
 
-An ECO on the released block is signed off with ``signoff/balvi_vtx_eco.toml``
+Such a change is signed off with ``signoff/balvi_vtx_eco.toml``
 (``balvi_vtx-eco``). It includes the block's own configuration, so the limits
 are the same, and adds a ``[frozen]`` table. Its start is the released layout,
 ``build/release/6_final.def``, and it keeps the ports, the pin shapes, the pin
@@ -391,3 +434,78 @@ and moved and nets rerouted, but the function and the register names must
 stay, so a functional change cannot pass this configuration. ``make views``
 then builds the views again, and you receive a new GDS, netlist, SPEF and
 timing models with an unchanged abstract.
+
+Metal-only changes
+~~~~~~~~~~~~~~~~~~
+
+The base layers hold 224 spare clusters (specification, section Spare
+cells). Each holds two NAND2, two NOR2, two inverters, a MUX2, an AOI21, an
+OAI21, a BUF8, two delay cells, an antenna diode, a scan flop with an
+asynchronous active-low reset and three tie cells. Every gate input sits on
+a tie of its cluster and every output is free. The flop is on the clock tree
+of its region and in a scan chain of its clock. Spare clusters lists every
+cluster with its place, its flop's clock and the units whose registers it
+is nearest to. It is generated from the final layout by ``make spare-map``
+and committed with the release. Every register of the block lies within
+150 um of a cluster whose flop shares its clock (135.9 um at most in release
+1.2). Five clusters near the fabric registers carry ``hclk`` flops, the rest
+``clk`` flops.
+
+A change that the spares can carry stays within these limits:
+
+* It adds no cell of any kind, and moves, resizes or removes none. It only
+  reconnects pins of placed cells: spares, their ties and existing logic.
+* Each new register takes one spare flop, which keeps its clock, its scan
+  input and its place in its chain. Only D, RESET_B, Q and Q_N may be
+  reconnected. A new register must reset to 0, or keep RESET_B on its tie.
+* Every net that a change loads must stay within the cells' fanout limit of
+  8. Take a reset from a branch of the reset tree with a free load: in the
+  trial the first branch chosen had eight loads, and sign-off's fanout item
+  failed it.
+* The logic of one change should fit in one cluster, or in neighbouring
+  clusters, because every pin further away costs wire. A new net of several
+  hundred um should be driven by the cluster's BUF8.
+* Hold can be mended only with the cluster's two delay cells, and an antenna
+  fault only by a spare diode, which the stage connects to the faulty net
+  from the nearest cluster. The stage tries no layer change.
+* The change must be small enough that sign-off still passes every check.
+  The test patterns must be generated again, because capture sees the new
+  logic.
+
+Make such a change in this order:
+
+#. Change the RTL, the model, the testbench and the specification, and add a
+   testbench case that fails without the change. Synthesize the changed RTL
+   as you would the block. Its netlist becomes ``files.synth`` of the
+   change's sign-off.
+#. Write the change list by hand, since no tool computes a functional patch.
+   It holds only ``metal_net NAME``, ``metal_disconnect INST PIN`` and
+   ``metal_connect INST PIN NET``, with the spare cells it uses and the
+   equivalence pair in two comment lines (see ``eco/trial_changes.tcl``).
+#. Run ``make metal-eco METAL_START=build/release METAL_CHANGES=LIST
+   METAL_DIR=build/NAME`` on the released layout. The stage routes only the
+   nets whose pins changed and holds every other net's wiring exactly. It
+   stops if the list adds, removes, resizes or moves a cell, if a router or
+   antenna fault is left, or if any other net or DEF section differs from
+   the start, and it reports the rerouted nets with their layers.
+#. Sign off with ``signoff run signoff/balvi_vtx_metal.toml -D layout=NAME``,
+   then run the project's checks on the new layout with ``SPARES_IN_USE``
+   naming the used spares and ``EQUIV_PAIRS`` pairing the used spare flop
+   with the new register (``SPARE=REGISTER``).
+
+``make metal-trial`` does all of this for the trial change of release 1.2
+(``eco/``), in a copy of the committed project. The trial adds one register
+to the preselection and changes the condition that marks a record as the
+first of its event. It used one spare flop, two NAND2, a NOR2, the MUX2 and
+the BUF8 of cluster 050. It passed every project check and every sign-off
+check of the metal-only configuration but ``record``, which needs a first
+run with ``--record`` (run record Release 1.2, section Trial change).
+
+``signoff/balvi_vtx_metal.toml`` (``balvi_vtx-metal``) includes the block's
+configuration and freezes the base layers (the same cells in the same
+places, fill included), the ports, the pin shapes, the pin order and the
+outline against the released layout in ``build/release``. Its equivalence
+check compares the new layout with the changed synthesis, and its ``rtl``
+check with the changed RTL. ``signoff/balvi_vtx_eco.toml`` keeps the logic
+instead and allows new cells, so each configuration refuses what the other
+allows.

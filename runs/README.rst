@@ -43,6 +43,8 @@ Release 1.2 margins   fa4469a     Timing on the LEF's resistance and with the
 on the LEF's                      PDK's Liberty, every corner and mode
 resistance, with the              (generated)
 PDK's Liberty
+Release 1.2 slack     fa4469a     Sign-off's worst 100 setup and hold endpoints
+comparison                        against the flow's (generated)
 Release 1.2 nets      fa4469a     The 249 nets that sign-off's extraction reads
 that read too little              short of their wire, with their slacks
 resistance                        (generated)
