@@ -497,9 +497,11 @@ Make such a change in this order:
 (``eco/``), in a copy of the committed project. The trial adds one register
 to the preselection and changes the condition that marks a record as the
 first of its event. It used one spare flop, two NAND2, a NOR2, the MUX2 and
-the BUF8 of cluster 050. It passed every project check and every sign-off
-check of the metal-only configuration but ``record``, which needs a first
-run with ``--record`` (run record Release 1.2, section Trial change).
+the BUF8 of cluster 050, and passed every project check and sign-off with
+the metal-only configuration (run record Release 1.2, section Trial change).
+The first sign-off of a configuration must run with ``--record``, which
+writes its row to ``runs/signoff.csv``; without that row the ``record``
+check fails.
 
 ``signoff/balvi_vtx_metal.toml`` (``balvi_vtx-metal``) includes the block's
 configuration and freezes the base layers (the same cells in the same

@@ -259,9 +259,12 @@ writes::
 
 Its figures: setup +0.345 ns and hold +0.076 ns, as on the release layout,
 power 195.1 mW, and 1,154 excepted endpoints against the release's 1,153.
-A run with ``--record`` on the same trial layout, which writes that row,
-was started after it and had not ended when this record was written; the
-trial change has therefore not reached ``SIGNOFF PASS`` in this release.
+The same sign-off with ``--record`` (``make metal-trial-signoff
+SIGNOFF_FLAGS=--record``, ``-j 10``, alone) then ran on the same trial layout
+in 75 minutes, wrote the configuration's row to ``runs/signoff.csv``
+and passed::
+
+   SIGNOFF PASS balvi_vtx-metal: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 The ``[frozen]`` table kept ``base_layers``, ``ports``, ``pins``,
 ``pin_order`` and ``outline`` against the release layout, and all five
@@ -494,9 +497,10 @@ repeated alone.
 Not checked, and open
 ---------------------
 
-* The trial change's sign-off failed only its ``record`` check, for want of
-  a row of ``balvi_vtx-metal`` in ``runs/signoff.csv``; the run with
-  ``--record`` that writes it had not ended at release.
+* The trial's first full sign-off failed only its ``record`` check, for want
+  of a row of ``balvi_vtx-metal`` in ``runs/signoff.csv``; the run with
+  ``--record`` that followed wrote the row and passed. A run without
+  ``--record`` that compares the row was not repeated.
 * The slow shift-mode model misses the model check by 0.9 ps on
   ``scan_out[9]``, on the pessimistic side, so ``make views`` fails its
   check. It is listed, not waived.
