@@ -7,7 +7,8 @@ trial change carried through to sign-off. The RTL is the one frozen at commit
 8d25efc. Releases 1.0 (commit a2b1114, tag ``v1.0``) and 1.1 (commit
 e446a10, tag ``v1.1``) stay as they were.
 
-The release layout was built from a clean checkout of commit fa4469a, with
+Release 1.2 is commit f971c61 (tag ``v1.2``), which adds this record. The
+release layout was built from a clean checkout of commit fa4469a, with
 an empty build folder, by ``make signoff SIGNOFF_FLAGS=--record
 LAYOUT_THREADS=8``. The commits after it add the trial, the analyses, the
 views checks, the records and documents, and a fix of the metal-only stage
