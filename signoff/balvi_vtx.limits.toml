@@ -110,3 +110,9 @@ max = 40
 [[goal]]
 figure = "die_area_um2"
 max = 7462100
+
+# Power of the sustained workload (24 back-to-back 32-track events) at the typical corner,
+# 7% under the 354.0 mW of the ungated pipelines
+[[goal]]
+figure = "power_mw"
+max = 330
