@@ -452,10 +452,120 @@ it is not a timed mode of its own.
 Scan is full: every flip-flop is a scan flip-flop, stitched by location into
 at most ``SCAN_CHAINS`` chains of at most 1,000 flip-flops, each in one clock
 domain. No chain ends on a synchroniser's first stage. Clock gates are
-``sg13g2_slgcp_1`` behind ``vtx_clock_gate``, with the test enable on
-``scan_en``. ``vtx_reset_sync`` passes the raw ``rst_n`` while ``test_mode`` is
+described in section Clock gating. ``vtx_reset_sync`` passes the raw ``rst_n`` while ``test_mode`` is
 1, so that a shifted value never resets the core, and the tester holds both
 resets high in shift.
+
+Clock gating
+------------
+
+Every register bank that carries a beat's data through a pipeline takes its
+clock through a gate of its own, which opens only in a cycle in which a beat
+enters the bank. A bank's enable is the union of every cause that writes it.
+Where a field travels with the event's end beat, the end flag is one of those
+causes, even where the end beat carries no track (after 0- and 1-track
+events the scheduler sends the end beat with valid low). A gated register is
+never read under a flag that did not also open its gate, so the outputs equal
+those of a design without the gates, cycle by cycle. No cycle is added: the
+latency stays 32 cycles and a 32-track event 144 cycles.
+
+The valid and end flags that drive the enables, the lanes' control delay
+lines (end, overflow and the pair indices ``i`` and ``j``), the lists'
+control, the counters and the fabric side stay on the free clock. Banks under
+about 16 flip-flops stay ungated. Every gate is ``sg13g2_slgcp_1`` behind
+``vtx_clock_gate``, with its test enable on ``scan_en``, so every gate is open
+in shift and capture sees the functional enables. Every gated flip-flop stays
+a scan flip-flop in its chain.
+
+Lane banks
+~~~~~~~~~~
+
+A lane register named ``sK_*``, or the ``K``-th register of a pipeline unit
+or delay line counted from the lane input, is in stage ``K``. Stage ``K``
+takes its clock from gate ``K`` and loads the beat that stage ``K-1`` holds.
+``live[K]`` is a free-running flag that is high while stage ``K`` holds a
+pair. It is ``pair`` delayed, and from stage 4 on it also requires a valid
+table entry (``trig_valid``), because a pair with an invalid entry is
+dropped there and none of its later data is read.
+
+==============  =====================================  ===========  ============================
+Bank            Registers                              Flip-flops   Enable
+==============  =====================================  ===========  ============================
+Stage 0         ``s0_track``, ``s0_index``,            86           ``bc_valid | bc_end``
+                ``s0_overflow``
+Stage 1         table addresses, limits, ``d0``        96           ``pair``
+Stage 2         first multiplier stages, track line    176          ``live[1]``
+Stage 3         ``s3_s2``, ``s3_w``, track line        105          ``live[2]``
+Stage 4         products with the table data,          283          ``live[3]``
+                ``s4_c``, ``s4_w``, normalization,
+                ``rsin`` line
+Stage 5 to 29   arithmetic, dividers, square roots     3,432 in     ``live[K-1]``
+                and data delay lines                   25 banks
+                                                       (52 to 261)
+Table request   ``tbl_write_q`` to ``tbl_wdata_q``     43           ``tbl_req``
+Read-back       ``tbl_rdata``                          64           ``tbl_read_pending[1]``
+Parked track    ``parked_track``, ``parked_index``     85           ``park``
+Working list    entries                                \-           ``insert | event_end``
+Snapshot        entries                                \-           ``event_end | snap_pop |
+                                                                    snap_clear``
+==============  =====================================  ===========  ============================
+
+The table macros' read data serves pairs and read-back alike. Pairs are
+loaded into stage 4 on ``live[3]``, and read-back into ``tbl_rdata`` on
+``tbl_read_pending[1]``, the cycle in which the macros still hold the word
+that the request read. The parked track and the two lists were gated before
+release 1.3 and keep their gates.
+
+Preselection and broadcast banks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==========================  ==========================  ===========  ===================================
+Bank                        Registers                   Flip-flops   Enable
+==========================  ==========================  ===========  ===================================
+Track word                  ``r0_data``                 112          ``accept & in_event``
+Cut arithmetic              ``s1_data``, magnitudes,    185          ``r0_valid``
+                            products, curvature flag
+Low words                   ``low_data``                96           ``s1_valid``
+Reciprocal stage 1 to 8     remainder, divisor,         49 each      store flag of the stage's side word
+                            quotient, saturation
+Broadcast origin            origin payload              89           ``beat_valid | beat_end``
+Broadcast arm (2)           arm payload                 89 each      ``origin_valid | origin_end``
+Broadcast lane input (4)    lane payload                89 each      ``arm_valid | arm_end`` of its arm
+==========================  ==========================  ===========  ===================================
+
+The reciprocal's result ``pt`` is written to the event buffer only with the
+store flag, which travels in the reciprocal's free-running side word. The
+broadcast payload carries the overflow flag, so its banks open on end beats
+too.
+
+The figures in the tables count the RTL's bits. The synthesized netlist's
+gates, gated flip-flops and free flip-flops by unit are listed in the
+generated Clock gate banks table, which ``make clock-banks`` writes from the
+netlist.
+
+Gate timing
+~~~~~~~~~~~
+
+Each gate drives one root buffer, and the buffer's net fans out through its
+bank's subtree to the leaf buffers, because the gate alone can drive neither
+the fanout limit of 8 nor the 0.5 ns clock transition of a bank's 20 to 40
+leaf buffers. The gate therefore sees its clock earlier than its bank's
+registers by the root buffer and the subtree's levels, about 1.0 ns at the
+slow corner. The enable must be settled at the gate by the rising edge, so
+with a clock-to-output of 0.45 ns, a gate setup time of 0.2 ns and the
+200 ps setup uncertainty, an enable from a register has
+
+.. code-block:: text
+
+   6.652 - 0.45 - 0.2 - 0.2 - 1.0 = 4.8 ns
+
+of logic and wire. Every lane enable is a register output or one compare
+(``pair``). The preselection's track word enable comes from ``trk_valid``,
+which arrives 2.7 ns after the edge, and leaves 6.652 - 2.7 - 0.2 - 0.2 -
+1.0 = 2.55 ns for ``accept & in_event``. The reciprocal's first enable,
+the store flag, passes the significance cut and is the longest enable in
+logic. Consecutive stages under different gates see their clocks through
+different subtrees, so the layout adds hold repair between them.
 
 Size
 ----
