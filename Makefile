@@ -130,6 +130,12 @@ spare-map: $(BUILD_DIR)/6_final.odb
 	CHECK_DEF=$(FINAL_DEF) CHECK_SPARE_MAP=$(SPARE_MAP) SPARES_IN_USE="$(SPARES_IN_USE)" $(OPENROAD) -no_init -no_splash -exit \
 	  scripts/check_floorplan.tcl
 
+# The clock gate banks for the specification, from the synthesized netlist (committed)
+CLOCK_BANKS ?= doc/clock_banks.rst
+.PHONY: clock-banks
+clock-banks: $(BUILD_DIR)/1_synth.v
+	$(PYTHON) scripts/clock_banks.py $(BUILD_DIR)/1_synth.v --output $(CLOCK_BANKS)
+
 # See the check fail on a final layout that lost one region's spares, and on a layout without wires
 .PHONY: floorplan-faults
 floorplan-faults: $(BUILD_DIR)/6_final.odb

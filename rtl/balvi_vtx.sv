@@ -124,6 +124,7 @@ module balvi_vtx #(
   vtx_presel u_presel (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
     .trk_valid     (trk_valid),
     .trk_ready     (trk_ready),
     .trk_sop       (trk_sop),
@@ -243,6 +244,7 @@ module balvi_vtx #(
   ) u_bcast (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .beat_valid       (beat_valid),
     .beat_end         (beat_end),
     .beat_round_start (beat_round_start),

@@ -5,6 +5,7 @@ module vtx_bcast #(
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   beat_valid,
   input  logic                   beat_end,
   input  logic                   beat_round_start,
@@ -60,7 +61,18 @@ module vtx_bcast #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock each payload stage for valid and end beats alike, because the end beat carries the
+  // overflow flag
+  logic origin_clk;
+
+  vtx_clock_gate u_origin_gate (
+    .clk         (clk),
+    .enable      (beat_valid | beat_end),
+    .test_enable (scan_en),
+    .gated_clk   (origin_clk)
+  );
+
+  always_ff @(posedge origin_clk) begin
     origin_payload.pos      <= beat_pos;
     origin_payload.overflow <= beat_overflow;
     origin_payload.index    <= beat_index;
@@ -80,8 +92,22 @@ module vtx_bcast #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    arm_payload <= {ARMS{origin_payload}};
+  for (genvar arm = 0; arm < ARMS; arm++) begin : g_arm
+    logic     arm_clk;
+    payload_t payload;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (origin_valid | origin_end),
+      .test_enable (scan_en),
+      .gated_clk   (arm_clk)
+    );
+
+    always_ff @(posedge arm_clk) begin
+      payload <= origin_payload;
+    end
+
+    assign arm_payload[arm] = payload;
   end
 
   // Own copy at each lane's input
@@ -99,13 +125,22 @@ module vtx_bcast #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < LANES; lane++) begin
-      lane_payload[lane] <= arm_payload[arm_of(lane)];
-    end
-  end
-
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    logic     lane_clk;
+    payload_t payload;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (arm_valid[arm_of(lane)] | arm_end[arm_of(lane)]),
+      .test_enable (scan_en),
+      .gated_clk   (lane_clk)
+    );
+
+    always_ff @(posedge lane_clk) begin
+      payload <= arm_payload[arm_of(lane)];
+    end
+
+    assign lane_payload[lane] = payload;
     assign bc_pos[lane]      = lane_payload[lane].pos;
     assign bc_overflow[lane] = lane_payload[lane].overflow;
     assign bc_index[lane]    = lane_payload[lane].index;

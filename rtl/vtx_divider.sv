@@ -5,11 +5,11 @@ module vtx_divider #(
   parameter int QUOTIENT_WIDTH  = 26,
   parameter int NUMERATOR_WIDTH = 2
 ) (
-  input  logic                       clk,
-  input  logic [DIVISOR_WIDTH-1:0]   remainder_in,
-  input  logic [NUMERATOR_WIDTH-1:0] numerator_in,
-  input  logic [DIVISOR_WIDTH-1:0]   divisor_in,
-  output logic [QUOTIENT_WIDTH-1:0]  quotient
+  input  logic [(QUOTIENT_WIDTH+1)/2-1:0] stage_clk,
+  input  logic [DIVISOR_WIDTH-1:0]        remainder_in,
+  input  logic [NUMERATOR_WIDTH-1:0]      numerator_in,
+  input  logic [DIVISOR_WIDTH-1:0]        divisor_in,
+  output logic [QUOTIENT_WIDTH-1:0]       quotient
 );
 
   localparam int STAGES = (QUOTIENT_WIDTH + 1) / 2;
@@ -70,7 +70,7 @@ module vtx_divider #(
       end
       if (LEFT > 0) begin : g_keep
         logic [LEFT-1:0] numerator;
-        always_ff @(posedge clk) begin
+        always_ff @(posedge stage_clk[s]) begin
           numerator <= numerator_prev[LEFT-1:0];
         end
       end
@@ -90,11 +90,11 @@ module vtx_divider #(
 
     // Register quotient, remainder and divisor
     if (s == 0) begin : g_quotient_first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         quotient_part <= bits;
       end
     end else begin : g_quotient_later
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         quotient_part <= {g_stage[s-1].quotient_part, bits};
       end
     end
@@ -102,7 +102,7 @@ module vtx_divider #(
     if (s < STAGES - 1) begin : g_pass
       logic [DIVISOR_WIDTH-1:0] remainder;
       logic [DIVISOR_WIDTH-1:0] divisor;
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         remainder <= remainder_next;
         divisor <= divisor_prev;
       end

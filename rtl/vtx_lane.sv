@@ -41,6 +41,7 @@ module vtx_lane #(
   logic [2:0]  s0_pos;
   logic [4:0]  s0_index;
   logic [79:0] s0_track;
+  logic [29:0] stage_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -56,7 +57,7 @@ module vtx_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     s0_overflow <= bc_overflow;
     s0_index <= bc_index;
     s0_track <= bc_track;
@@ -120,10 +121,8 @@ module vtx_lane #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      s1_pair <= 1'b0;
       s1_end <= 1'b0;
     end else begin
-      s1_pair <= pair;
       s1_end <= s0_end;
     end
   end
@@ -132,6 +131,9 @@ module vtx_lane #(
     s1_overflow <= s0_overflow;
     s1_i <= parked_index;
     s1_j <= s0_index;
+  end
+
+  always_ff @(posedge stage_clk[1]) begin
     s1_tidx <= dphi[15:8];
     s1_cidx <= (deta_magnitude[16:14] != 0) ? 8'd255 : deta_magnitude[13:6];
     s1_qp <= (parked_track[79:78] != 0) ? 12'd4095 : parked_track[77:66];
@@ -164,14 +166,21 @@ module vtx_lane #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (tbl_req) begin
-      tbl_write_q <= tbl_write;
-      tbl_sel_q <= tbl_sel;
-      tbl_half_q <= tbl_half;
-      tbl_addr_q <= tbl_addr;
-      tbl_wdata_q <= tbl_wdata;
-    end
+  logic request_clk;
+
+  vtx_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (tbl_req),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    tbl_write_q <= tbl_write;
+    tbl_sel_q <= tbl_sel;
+    tbl_half_q <= tbl_half;
+    tbl_addr_q <= tbl_addr;
+    tbl_wdata_q <= tbl_wdata;
   end
 
   // Read the tables (data at stage 3)
@@ -200,10 +209,18 @@ module vtx_lane #(
     .rdata (cosh_rdata)
   );
 
-  always_ff @(posedge clk) begin
-    if (tbl_read_pending[1]) begin
-      tbl_rdata <= tbl_sel_q ? {48'h0, cosh_rdata} : trig_rdata;
-    end
+  // Load the read-back word while the macros still hold it
+  logic read_clk;
+
+  vtx_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (tbl_read_pending[1]),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    tbl_rdata <= tbl_sel_q ? {48'h0, cosh_rdata} : trig_rdata;
   end
 
   logic [15:0] sin;
@@ -234,22 +251,20 @@ module vtx_lane #(
   logic [4:0]  s29_i;
   logic [4:0]  s29_j;
 
-  vtx_delay #(.WIDTH(13), .DEPTH(2)) u_control_to_table (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s1_pair, s1_end, s1_overflow, s1_i, s1_j}),
-    .q     ({s3_pair, s3_end, s3_overflow, s3_i, s3_j})
+  vtx_delay #(.WIDTH(12), .DEPTH(2)) u_control_to_table (
+    .stage_clk ({2{clk}}),
+    .rst_n     (rst_n),
+    .d         ({s1_end, s1_overflow, s1_i, s1_j}),
+    .q         ({s3_end, s3_overflow, s3_i, s3_j})
   );
 
   // Report and drop pairs with an invalid table entry
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       geom_reject <= 1'b0;
-      s4_ok <= 1'b0;
       s4_end <= 1'b0;
     end else begin
       geom_reject <= s3_pair && !trig_valid;
-      s4_ok <= s3_pair && trig_valid;
       s4_end <= s3_end;
     end
   end
@@ -260,12 +275,49 @@ module vtx_lane #(
     s4_j <= s3_j;
   end
 
-  vtx_delay #(.WIDTH(13), .DEPTH(25)) u_control_to_list (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s4_ok, s4_end, s4_overflow, s4_i, s4_j}),
-    .q     ({s29_ok, s29_end, s29_overflow, s29_i, s29_j})
+  vtx_delay #(.WIDTH(12), .DEPTH(25)) u_control_to_list (
+    .stage_clk ({25{clk}}),
+    .rst_n     (rst_n),
+    .d         ({s4_end, s4_overflow, s4_i, s4_j}),
+    .q         ({s29_end, s29_overflow, s29_i, s29_j})
   );
+
+  // Mark the stages that hold a pair
+  logic [29:1] live;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      live <= '0;
+    end else begin
+      live[1] <= pair;
+      live[3:2] <= live[2:1];
+      live[4] <= live[3] && trig_valid;
+      live[29:5] <= live[28:4];
+    end
+  end
+
+  assign s1_pair = live[1];
+  assign s3_pair = live[3];
+  assign s4_ok = live[4];
+  assign s29_ok = live[29];
+
+  // Clock each stage's data only while a beat enters it
+  // Stage 0 loads on end beats too, because they carry the event's overflow flag even when they
+  // carry no track.
+  logic [29:0] stage_enable;
+
+  assign stage_enable[0] = bc_valid | bc_end;
+  assign stage_enable[1] = pair;
+  assign stage_enable[29:2] = live[28:1];
+
+  for (genvar stage = 0; stage < 30; stage++) begin : g_stage_gate
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
+  end
 
   // Square sigmas, multiply momenta (stages 1 to 3)
 
@@ -280,36 +332,36 @@ module vtx_lane #(
   logic [15:0] s3_d0b;
 
   vtx_multiplier #(.A_WIDTH(12), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_sp_square (
-    .clk     (clk),
+    .clk     (stage_clk[2]),
     .a       (s1_sp),
     .b       (s1_sp),
     .product (sp_square)
   );
 
   vtx_multiplier #(.A_WIDTH(12), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_sb_square (
-    .clk     (clk),
+    .clk     (stage_clk[2]),
     .a       (s1_sb),
     .b       (s1_sb),
     .product (sb_square)
   );
 
   vtx_multiplier #(.A_WIDTH(12), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_qp_qb_product (
-    .clk     (clk),
+    .clk     (stage_clk[2]),
     .a       (s1_qp),
     .b       (s1_qb),
     .product (qp_qb_product)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     s3_s2 <= 25'(sp_square) + 25'(sb_square);
     s3_w <= qp_qb_product;
   end
 
   vtx_delay #(.WIDTH(56), .DEPTH(2)) u_track_to_table (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s1_qp, s1_qb, s1_d0p, s1_d0b}),
-    .q     ({s3_qp, s3_qb, s3_d0p, s3_d0b})
+    .stage_clk (stage_clk[3:2]),
+    .rst_n     (rst_n),
+    .d         ({s1_qp, s1_qb, s1_d0p, s1_d0b}),
+    .q         ({s3_qp, s3_qb, s3_d0p, s3_d0b})
   );
 
   // Find vertex and pair momentum (stages 3 to 7)
@@ -326,28 +378,28 @@ module vtx_lane #(
   logic [23:0]        s5_rsin;
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) u_d0p_cos_product (
-    .clk     (clk),
+    .clk     (stage_clk[4]),
     .a       (s3_d0p),
     .b       (cos),
     .product (d0p_cos_product)
   );
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b1), .B_SIGNED(1'b0)) u_qb_cos_product (
-    .clk     (clk),
+    .clk     (stage_clk[4]),
     .a       (cos),
     .b       (s3_qb),
     .product (qb_cos_product)
   );
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(12), .A_SIGNED(1'b1), .B_SIGNED(1'b0)) u_qb_sin_product (
-    .clk     (clk),
+    .clk     (stage_clk[4]),
     .a       (sin),
     .b       (s3_qb),
     .product (qb_sin_product)
   );
 
   // Negate d0_p, limiting only -32768
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_d0b <= s3_d0b;
     s4_qp <= s3_qp;
     s4_y <= (s3_d0p == 16'h8000) ? 16'h7FFF : 16'(-s3_d0p);
@@ -357,17 +409,17 @@ module vtx_lane #(
 
   assign px_sum = $signed({3'b000, s4_qp, 14'b0}) + 29'(signed'(qb_cos_product));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[5]) begin
     s5_n <= $signed({{2{s4_d0b[15]}}, s4_d0b, 14'b0}) - signed'(d0p_cos_product);
     s5_px <= px_sum[28:14];
     s5_py <= 15'(signed'(qb_sin_product) >>> 14);
   end
 
   vtx_delay #(.WIDTH(24), .DEPTH(2)) u_rsin_to_vertex (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (rsin),
-    .q     (s5_rsin)
+    .stage_clk (stage_clk[5:4]),
+    .rst_n     (rst_n),
+    .d         (rsin),
+    .q         (s5_rsin)
   );
 
   logic [41:0]        x_product;
@@ -381,21 +433,21 @@ module vtx_lane #(
   logic [27:0]        s7_pp;
 
   vtx_multiplier #(.A_WIDTH(24), .B_WIDTH(18), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) u_x_product (
-    .clk     (clk),
+    .clk     (stage_clk[6]),
     .a       (s5_rsin),
     .b       (s5_n[31:14]),
     .product (x_product)
   );
 
   vtx_multiplier #(.A_WIDTH(15), .B_WIDTH(15), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) u_px_square (
-    .clk     (clk),
+    .clk     (stage_clk[6]),
     .a       (s5_px),
     .b       (s5_px),
     .product (px_square)
   );
 
   vtx_multiplier #(.A_WIDTH(15), .B_WIDTH(15), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) u_py_square (
-    .clk     (clk),
+    .clk     (stage_clk[6]),
     .a       (s5_py),
     .b       (s5_py),
     .product (py_square)
@@ -403,7 +455,7 @@ module vtx_lane #(
 
   assign x_wide = x_product[41:16];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[7]) begin
     if (x_wide > 26'sd32767) begin
       s7_x <= 16'sh7FFF;
     end else if (x_wide < -26'sd32768) begin
@@ -415,17 +467,17 @@ module vtx_lane #(
   end
 
   vtx_delay #(.WIDTH(30), .DEPTH(2)) u_momentum_to_dot (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s5_px, s5_py}),
-    .q     ({s7_px, s7_py})
+    .stage_clk (stage_clk[7:6]),
+    .rst_n     (rst_n),
+    .d         ({s5_px, s5_py}),
+    .q         ({s7_px, s7_py})
   );
 
   vtx_delay #(.WIDTH(16), .DEPTH(3)) u_y_to_dot (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (s4_y),
-    .q     (s7_y)
+    .stage_clk (stage_clk[7:5]),
+    .rst_n     (rst_n),
+    .d         (s4_y),
+    .q         (s7_y)
   );
 
   // Form the scalar product (stages 7 to 10)
@@ -438,24 +490,24 @@ module vtx_lane #(
   logic               s10_a_zero;
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(15), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) u_x_px_product (
-    .clk     (clk),
+    .clk     (stage_clk[8]),
     .a       (s7_x),
     .b       (s7_px),
     .product (x_px_product)
   );
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(15), .A_SIGNED(1'b1), .B_SIGNED(1'b1)) u_y_py_product (
-    .clk     (clk),
+    .clk     (stage_clk[8]),
     .a       (s7_y),
     .b       (s7_py),
     .product (y_py_product)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[9]) begin
     s9_dot <= 32'(signed'(x_px_product)) + 32'(signed'(y_py_product));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[10]) begin
     s10_a <= s9_dot[31] ? 32'(-s9_dot) : 32'(s9_dot);
     s10_negative <= s9_dot[31];
     s10_a_zero <= s9_dot == 0;
@@ -480,44 +532,50 @@ module vtx_lane #(
   logic        s11_a_zero;
 
   vtx_normalize #(.WIDTH(25)) u_s2_normalize (
-    .clk      (clk),
+    .clk      (stage_clk[4]),
     .value    (s3_s2),
     .mantissa (s4_ms),
     .exponent (s4_es)
   );
 
   vtx_normalize #(.WIDTH(28)) u_pp_normalize (
-    .clk      (clk),
+    .clk      (stage_clk[8]),
     .value    (s7_pp),
     .mantissa (s8_mp),
     .exponent (s8_ep)
   );
 
   vtx_normalize #(.WIDTH(32)) u_a_normalize (
-    .clk      (clk),
+    .clk      (stage_clk[11]),
     .value    (s10_a),
     .mantissa (s11_ma),
     .exponent (s11_ea)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_s2_zero <= s3_s2 == 0;
+  end
+
+  always_ff @(posedge stage_clk[8]) begin
     s8_pp_zero <= s7_pp == 0;
+  end
+
+  always_ff @(posedge stage_clk[11]) begin
     s11_a_zero <= s10_a_zero;
   end
 
   vtx_delay #(.WIDTH(22), .DEPTH(7)) u_sigma_to_key (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s4_ms, s4_es, s4_s2_zero}),
-    .q     ({s11_ms, s11_es, s11_s2_zero})
+    .stage_clk (stage_clk[11:5]),
+    .rst_n     (rst_n),
+    .d         ({s4_ms, s4_es, s4_s2_zero}),
+    .q         ({s11_ms, s11_es, s11_s2_zero})
   );
 
   vtx_delay #(.WIDTH(22), .DEPTH(3)) u_momentum_to_key (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s8_mp, s8_ep, s8_pp_zero}),
-    .q     ({s11_mp, s11_ep, s11_pp_zero})
+    .stage_clk (stage_clk[11:9]),
+    .rst_n     (rst_n),
+    .d         ({s8_mp, s8_ep, s8_pp_zero}),
+    .q         ({s11_mp, s11_ep, s11_pp_zero})
   );
 
   // Divide for the key (stages 11 to 26)
@@ -536,34 +594,34 @@ module vtx_lane #(
   logic [25:0]       quotient;
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_ma_square (
-    .clk     (clk),
+    .clk     (stage_clk[12]),
     .a       (s11_ma),
     .b       (s11_ma),
     .product (ma_square)
   );
 
   vtx_multiplier #(.A_WIDTH(16), .B_WIDTH(16), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_mp_ms_product (
-    .clk     (clk),
+    .clk     (stage_clk[12]),
     .a       (s11_mp),
     .b       (s11_ms),
     .product (mp_ms_product)
   );
 
   // Compute sh = 2 * ea - ep - es - 20
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[12]) begin
     s12_shift <= $signed({2'b00, s11_ea, 1'b0}) - $signed({3'b000, s11_ep}) - $signed({3'b000, s11_es}) - 8'sd20;
     s12_zero <= s11_a_zero;
     s12_limit <= s11_pp_zero || s11_s2_zero;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[13]) begin
     s13_ma_square <= ma_square;
     s13_divisor <= mp_ms_product;
   end
 
   // Divide ma * ma * 2^24 by mp * ms (ma * ma / 4 is always below the divisor)
   vtx_divider #(.DIVISOR_WIDTH(32), .QUOTIENT_WIDTH(26), .NUMERATOR_WIDTH(2)) u_key_divider (
-    .clk          (clk),
+    .stage_clk    (stage_clk[26:14]),
     .remainder_in ({2'b00, s13_ma_square[31:2]}),
     .numerator_in (s13_ma_square[1:0]),
     .divisor_in   (s13_divisor),
@@ -571,17 +629,17 @@ module vtx_lane #(
   );
 
   vtx_delay #(.WIDTH(10), .DEPTH(14)) u_shift_to_scale (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s12_shift, s12_zero, s12_limit}),
-    .q     ({s26_shift, s26_zero, s26_limit})
+    .stage_clk (stage_clk[26:13]),
+    .rst_n     (rst_n),
+    .d         ({s12_shift, s12_zero, s12_limit}),
+    .q         ({s26_shift, s26_zero, s26_limit})
   );
 
   vtx_delay #(.WIDTH(1), .DEPTH(16)) u_sign_to_scale (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (s10_negative),
-    .q     (s26_negative)
+    .stage_clk (stage_clk[26:11]),
+    .rst_n     (rst_n),
+    .d         (s10_negative),
+    .q         (s26_negative)
   );
 
   // Scale and sign the key (stages 27 to 29)
@@ -597,7 +655,7 @@ module vtx_lane #(
   assign right_shifted = quotient >> 7'(-s26_shift);
 
   // The key saturates to 8388607 for both signs of sh.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[27]) begin
     if (s26_zero) begin
       s27_mag <= '0;
     end else if (s26_limit) begin
@@ -610,8 +668,11 @@ module vtx_lane #(
     s27_negative <= s26_negative;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[28]) begin
     s28_key <= s27_negative ? -$signed({1'b0, s27_mag}) : $signed({1'b0, s27_mag});
+  end
+
+  always_ff @(posedge stage_clk[29]) begin
     s29_key <= s28_key;
   end
 
@@ -632,22 +693,22 @@ module vtx_lane #(
   logic [15:0] s29_length;
 
   vtx_square_root #(.WIDTH(28)) u_pp_root (
-    .clk      (clk),
-    .radicand (s7_pp),
-    .root     (pp_root)
+    .stage_clk (stage_clk[14:8]),
+    .radicand  (s7_pp),
+    .root      (pp_root)
   );
 
   vtx_delay #(.WIDTH(33), .DEPTH(4)) u_a_to_length (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s10_a, s10_negative}),
-    .q     ({s14_a, s14_negative})
+    .stage_clk (stage_clk[14:11]),
+    .rst_n     (rst_n),
+    .d         ({s10_a, s10_negative}),
+    .q         ({s14_a, s14_negative})
   );
 
   // Limit P to 1 and detect quotients of 2^15 or more
   assign p_divisor = (pp_root == 0) ? 14'd1 : pp_root;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[15]) begin
     s15_a <= s14_a[28:0];
     s15_p <= p_divisor;
     s15_limit <= s14_a[31:15] >= 17'(p_divisor);
@@ -656,7 +717,7 @@ module vtx_lane #(
 
   // Below the limit a >> 15 is smaller than P and starts the remainder.
   vtx_divider #(.DIVISOR_WIDTH(14), .QUOTIENT_WIDTH(15), .NUMERATOR_WIDTH(15)) u_length_divider (
-    .clk          (clk),
+    .stage_clk    (stage_clk[23:16]),
     .remainder_in (s15_a[28:15]),
     .numerator_in (s15_a[14:0]),
     .divisor_in   (s15_p),
@@ -664,13 +725,13 @@ module vtx_lane #(
   );
 
   vtx_delay #(.WIDTH(2), .DEPTH(8)) u_length_flags (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     ({s15_limit, s15_negative}),
-    .q     ({s23_limit, s23_negative})
+    .stage_clk (stage_clk[23:16]),
+    .rst_n     (rst_n),
+    .d         ({s15_limit, s15_negative}),
+    .q         ({s23_limit, s23_negative})
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[24]) begin
     if (s23_limit) begin
       s24_length <= s23_negative ? -16'sd32767 : 16'sd32767;
     end else begin
@@ -679,10 +740,10 @@ module vtx_lane #(
   end
 
   vtx_delay #(.WIDTH(16), .DEPTH(5)) u_length_to_list (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (s24_length),
-    .q     (s29_length)
+    .stage_clk (stage_clk[29:25]),
+    .rst_n     (rst_n),
+    .d         (s24_length),
+    .q         (s29_length)
   );
 
   // Compute the pair mass (stages 3 to 29)
@@ -701,46 +762,46 @@ module vtx_lane #(
   // Compute c = max(0, ch * 16 - cos)
   assign cosh_difference = $signed({2'b00, cosh_rdata, 4'b0000}) - 22'(signed'(cos));
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     s4_c <= cosh_difference[21] ? 21'd0 : cosh_difference[20:0];
     s4_w <= s3_w;
   end
 
   vtx_multiplier #(.A_WIDTH(24), .B_WIDTH(21), .A_SIGNED(1'b0), .B_SIGNED(1'b0)) u_mass_product (
-    .clk     (clk),
+    .clk     (stage_clk[5]),
     .a       (s4_w),
     .b       (s4_c),
     .product (mass_product)
   );
 
   // Take m2 >> 4 as radicand and flag it at 2^24 or more
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[6]) begin
     s6_radicand <= mass_product[40:17];
     s6_limit <= mass_product[44:41] != 0;
   end
 
   vtx_square_root #(.WIDTH(24)) u_mass_root (
-    .clk      (clk),
-    .radicand (s6_radicand),
-    .root     (mass_root)
+    .stage_clk (stage_clk[12:7]),
+    .radicand  (s6_radicand),
+    .root      (mass_root)
   );
 
   vtx_delay #(.WIDTH(1), .DEPTH(6)) u_mass_flag (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (s6_limit),
-    .q     (s12_mass_limit)
+    .stage_clk (stage_clk[12:7]),
+    .rst_n     (rst_n),
+    .d         (s6_limit),
+    .q         (s12_mass_limit)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[13]) begin
     s13_mass <= s12_mass_limit ? 12'd4095 : mass_root;
   end
 
   vtx_delay #(.WIDTH(12), .DEPTH(16)) u_mass_to_list (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .d     (s13_mass),
-    .q     (s29_mass)
+    .stage_clk (stage_clk[29:14]),
+    .rst_n     (rst_n),
+    .d         (s13_mass),
+    .q         (s29_mass)
   );
 
   // Insert into the list (stage 30)

@@ -3,6 +3,7 @@
 module vtx_presel (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         trk_valid,
   output logic         trk_ready,
   input  logic         trk_sop,
@@ -82,7 +83,16 @@ module vtx_presel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  vtx_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (accept & in_event),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     r0_data <= trk_data[111:0];
   end
 
@@ -124,7 +134,16 @@ module vtx_presel (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cut_clk;
+
+  vtx_clock_gate u_cut_gate (
+    .clk         (clk),
+    .enable      (r0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (cut_clk)
+  );
+
+  always_ff @(posedge cut_clk) begin
     s1_data          <= r0_data;
     s1_curvature_abs <= curvature_abs;
     s1_d0_abs        <= d0_abs;
@@ -172,7 +191,16 @@ module vtx_presel (
   end
 
   // Write the low three words now, the word with pt once the reciprocal is done
-  always_ff @(posedge clk) begin
+  logic low_clk;
+
+  vtx_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (s1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
+  );
+
+  always_ff @(posedge low_clk) begin
     low_data <= s1_data[95:0];
   end
 
@@ -184,15 +212,18 @@ module vtx_presel (
 
   assign side_in = {store, s1_slot, count_base[4:0], s1_data[111:96], s1_valid & s1_last, count_next, overflow_next};
 
+  // Bit 32 of the side word is the store flag, under which pt is written
   vtx_reciprocal #(
-    .SIDE_WIDTH (SIDE_WIDTH)
+    .SIDE_WIDTH (SIDE_WIDTH),
+    .VALID_BIT  (32)
   ) u_reciprocal (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .curvature (s1_curvature_abs),
-    .in_side   (side_in),
-    .pt        (pt),
-    .out_side  (side_out)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .test_enable (scan_en),
+    .curvature   (s1_curvature_abs),
+    .in_side     (side_in),
+    .pt          (pt),
+    .out_side    (side_out)
   );
 
   assign high_write    = side_out[32];

@@ -1,10 +1,12 @@
 // Track momentum reciprocal
 
 module vtx_reciprocal #(
-  parameter int SIDE_WIDTH = 1
+  parameter int SIDE_WIDTH = 1,
+  parameter int VALID_BIT  = 0
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_enable,
   input  logic [15:0]           curvature,
   input  logic [SIDE_WIDTH-1:0] in_side,
   output logic [15:0]           pt,
@@ -44,13 +46,22 @@ module vtx_reciprocal #(
     logic [16:0] upper;
     logic [16:0] lower;
     logic [15:0] next_quotient;
+    logic        stage_clk;
 
     // Take two quotient bits
     assign upper         = divide_step(remainder[stage-1], divisor[stage-1]);
     assign lower         = divide_step(upper[15:0], divisor[stage-1]);
     assign next_quotient = {quotient[stage-1][13:0], upper[16], lower[16]};
 
-    always_ff @(posedge clk) begin
+    // Clock the stage's arithmetic only behind a valid side word
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (side[stage-1][VALID_BIT]),
+      .test_enable (test_enable),
+      .gated_clk   (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
       remainder[stage] <= lower[15:0];
       divisor[stage]   <= divisor[stage-1];
       saturate[stage]  <= saturate[stage-1];

@@ -3,9 +3,9 @@
 module vtx_square_root #(
   parameter int WIDTH = 28
 ) (
-  input  logic                 clk,
-  input  logic [WIDTH-1:0]     radicand,
-  output logic [WIDTH/2-1:0]   root
+  input  logic [(WIDTH/2+1)/2-1:0] stage_clk,
+  input  logic [WIDTH-1:0]         radicand,
+  output logic [WIDTH/2-1:0]       root
 );
 
   localparam int ROOT_WIDTH = WIDTH / 2;
@@ -68,11 +68,11 @@ module vtx_square_root #(
 
     // Register root, remainder and the radicand bits still to come
     if (s == 0) begin : g_root_first
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         root_part <= bits;
       end
     end else begin : g_root_later
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         root_part <= {g_stage[s-1].root_part, bits};
       end
     end
@@ -80,7 +80,7 @@ module vtx_square_root #(
     if (s < STAGES - 1) begin : g_pass
       logic [DONE:0]     remainder;
       logic [LEFT-1:0]   radicand_left;
-      always_ff @(posedge clk) begin
+      always_ff @(posedge stage_clk[s]) begin
         remainder <= remainder_next[DONE:0];
         radicand_left <= radicand_prev[LEFT-1:0];
       end
