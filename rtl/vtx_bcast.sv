@@ -45,8 +45,6 @@ module vtx_bcast #(
   logic [ARMS-1:0]       arm_valid;
   logic [ARMS-1:0]       arm_end;
   logic [ARMS-1:0]       arm_round_start;
-  payload_t [ARMS-1:0]   arm_payload;
-  payload_t [LANES-1:0]  lane_payload;
 
   // Origin stage at the scheduler, keeping only the fields the lanes use
   always_ff @(posedge clk or negedge rst_n) begin
@@ -106,8 +104,6 @@ module vtx_bcast #(
     always_ff @(posedge arm_clk) begin
       payload <= origin_payload;
     end
-
-    assign arm_payload[arm] = payload;
   end
 
   // Own copy at each lane's input
@@ -126,25 +122,26 @@ module vtx_bcast #(
   end
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+    localparam int ARM = arm_of(lane);
+
     logic     lane_clk;
     payload_t payload;
 
     vtx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (arm_valid[arm_of(lane)] | arm_end[arm_of(lane)]),
+      .enable      (arm_valid[ARM] | arm_end[ARM]),
       .test_enable (scan_en),
       .gated_clk   (lane_clk)
     );
 
     always_ff @(posedge lane_clk) begin
-      payload <= arm_payload[arm_of(lane)];
+      payload <= g_arm[ARM].payload;
     end
 
-    assign lane_payload[lane] = payload;
-    assign bc_pos[lane]      = lane_payload[lane].pos;
-    assign bc_overflow[lane] = lane_payload[lane].overflow;
-    assign bc_index[lane]    = lane_payload[lane].index;
-    assign bc_track[lane]    = lane_payload[lane].track;
+    assign bc_pos[lane]      = payload.pos;
+    assign bc_overflow[lane] = payload.overflow;
+    assign bc_index[lane]    = payload.index;
+    assign bc_track[lane]    = payload.track;
   end
 
   // Nothing in flight towards the lanes
