@@ -57,13 +57,15 @@ trunk-report: $(CHECK_SPEFS)
 	$(call run_check,trunk_report,trunk)
 
 # Make each bad copy of the routed layout and require the trunk check to fail it for its own
-# fault. Both copies are timed on the good layout's sign-off SPEFs, because the copies have no DEF
-# to extract, and extraction would stop on the crowded copy's wire where it touches another. The
-# net that the unruled copy routes again keeps its old parasitics, which the rule count never reads.
+# fault, on the net that the copy names in its fault_net file. The gate_output copy takes the rule
+# off the output net of the first clock gate by name whose output is a trunk net. Every copy is
+# timed on the good layout's sign-off SPEFs, because the copies have no DEF to extract, and
+# extraction would stop on the crowded copy's wire where it touches another. A net that a copy
+# routes again keeps its old parasitics, which the rule count never reads.
 TRUNK_FAULTS ?= $(BUILD_DIR)/trunk_faults
 
 trunk-faults: $(CHECK_SPEFS)
-	@set -o pipefail; for fault in unruled crowded; do \
+	@set -o pipefail; for fault in unruled gate_output crowded; do \
 	  folder=$(TRUNK_FAULTS)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	  echo "[trunk] making the $$fault copy in $$folder"; \
 	  TRUNK_FAULT=$$fault FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$$folder/$(notdir $(CHECK_DB)) \
@@ -73,9 +75,12 @@ trunk-faults: $(CHECK_SPEFS)
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/trunk_report.log scripts/trunk_report.tcl | sed -n '/^\[trunk\]/p'; then \
 	    echo "[trunk] ERROR: the check passed the $$fault copy"; exit 1; fi; \
 	  report=$$folder/$(CHECK_STAGE).trunk.rpt; \
-	  case "$$fault" in unruled) counter=rule;; crowded) counter=spacing;; esac; \
+	  case "$$fault" in unruled|gate_output) counter=rule; note="rule none";; crowded) counter=spacing; note="um from";; esac; \
 	  grep -q "^summary: .*$$counter [1-9]" $$report || { echo "[trunk] ERROR: the check failed the $$fault copy without a $$counter fault"; exit 1; }; \
-	  echo "[trunk] the check failed the $$fault copy on $$counter, as it must"; \
+	  net=$$(cat $$folder/fault_net) || exit 1; \
+	  FAULT_ROW_NET="$$net" awk '$$3 == ENVIRON["FAULT_ROW_NET"] && $$NF == "FAIL" { getline; print; exit }' $$report | grep -q "$$note" \
+	    || { echo "[trunk] ERROR: the check did not fail $$net of the $$fault copy on $$counter"; exit 1; }; \
+	  echo "[trunk] the check failed $$net of the $$fault copy on $$counter, as it must"; \
 	done
 
 sram-paths: $(CHECK_SPEFS)

@@ -1,6 +1,7 @@
 # Bad copies for the clock trunk check
 
 set script_dir [file dirname [file normalize [info script]]]
+source [file join $script_dir trunk_lib.tcl]
 set fault $::env(TRUNK_FAULT)
 set source_db [file normalize $::env(FAULT_SOURCE)]
 set fault_db [file normalize $::env(FAULT_DB)]
@@ -29,34 +30,83 @@ proc trunk_net {name} {
   return $net
 }
 
+# Take the rule and the wire off a trunk net and route the net again, as the flow would have
+proc route_without_rule {net} {
+  set name [$net getName]
+  $net setNonDefaultRule NULL
+  odb::dbWire_destroy [$net getWire]
+  puts "\[fault\] took rule and wire off $name"
+
+  set_routing_layers -signal $::min_route_layer-$::max_route_layer -clock $::trunk_layers
+  foreach {layer adjustment} $::route_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+  set ::trunk_net_names {}
+  foreach other [[ord::get_db_block] getNets] {
+    if {[$other getNonDefaultRule] ne "NULL"} {
+      lappend ::trunk_net_names [$other getName]
+    }
+  }
+  run_hook trunk
+  global_route -start_incremental
+  global_route -end_incremental
+  detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_route_layer -droute_end_iter 64 -verbose 0
+  if {[$net getWire] eq "NULL"} {
+    puts "\[fault\] ERROR: $name was not routed again"
+    exit 1
+  }
+
+  # Check that no piece of the new wire is as wide as the rule
+  set widest 0
+  foreach segment [trunk_wire $net] {
+    lassign $segment layer x0 y0 x1 y1
+    set widest [expr {max($widest, min($x1 - $x0, $y1 - $y0))}]
+  }
+  if {$widest >= [dbu [expr {$::trunk_width - 1e-4}]]} {
+    puts [format "\[fault\] ERROR: %s was routed again with wire %.2f um wide" $name [microns $widest]]
+    exit 1
+  }
+  puts [format "\[fault\] routed %s again without the rule, widest wire %.2f um" $name [microns $widest]]
+}
+
 switch $fault {
   unruled {
-    # Take the rule off one trunk net and route that net again, as the flow would have
     set name [expr {[info exists ::env(FAULT_NET)] ? $::env(FAULT_NET) : "clknet_3_1__f_hclk"}]
     set net [trunk_net $name]
-    $net setNonDefaultRule NULL
-    odb::dbWire_destroy [$net getWire]
-    puts "\[fault\] took rule and wire off $name"
-
-    set_routing_layers -signal $min_route_layer-$max_route_layer -clock $trunk_layers
-    foreach {layer adjustment} $route_adjustment {
-      set_global_routing_layer_adjustment $layer $adjustment
-    }
-    set ::trunk_net_names {}
-    foreach other [$block getNets] {
-      if {[$other getNonDefaultRule] ne "NULL"} {
-        lappend ::trunk_net_names [$other getName]
+    route_without_rule $net
+  }
+  gate_output {
+    # Pick the first clock gate by name whose output net is a trunk net
+    array set trunk_ids {}
+    foreach clock {clk hclk} {
+      foreach item [clock_nets $clock] {
+        if {[lindex $item 2]} {
+          set trunk_ids([[lindex $item 0] getId]) 1
+        }
       }
     }
-    run_hook trunk
-    global_route -start_incremental
-    global_route -end_incremental
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer $max_route_layer -droute_end_iter 64 -verbose 0
-    if {[$net getWire] eq "NULL"} {
-      puts "\[fault\] ERROR: $name was not routed again"
+    set gates {}
+    foreach inst [$block getInsts] {
+      if {[string match $clock_gate_pattern [master_name $inst]]} {
+        lappend gates [list [$inst getName] $inst]
+      }
+    }
+    set name ""
+    foreach entry [lsort -index 0 $gates] {
+      lassign $entry gate_name inst
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output ne "NULL" && [info exists trunk_ids([$output getId])]} {
+        set name [$output getName]
+        break
+      }
+    }
+    if {$name eq ""} {
+      puts "\[fault\] ERROR: none of the [llength $gates] clock gates drives a trunk net"
       exit 1
     }
-    puts "\[fault\] routed $name again without the rule"
+    puts "\[fault\] $gate_name, first of [llength $gates] clock gates by name, drives trunk net $name"
+    set net [trunk_net $name]
+    route_without_rule $net
   }
   crowded {
     # Put a short Metal4 wire of a net of its own 0.30 um beside the first long vertical
@@ -91,12 +141,16 @@ switch $fault {
       [microns $gap] $name [microns $x1] [microns $middle]]
   }
   default {
-    puts "\[fault\] ERROR: fault '$fault' is neither unruled nor crowded"
+    puts "\[fault\] ERROR: fault '$fault' is none of unruled, gate_output and crowded"
     exit 1
   }
 }
 
+# Save the copy with the name of its faulty net beside it
 file mkdir [file dirname $fault_db]
 write_db $fault_db
+set net_file [open [file join [file dirname $fault_db] fault_net] w]
+puts $net_file $name
+close $net_file
 puts "\[fault\] wrote $fault_db"
 exit 0

@@ -8,13 +8,14 @@ set trunk_spacing [expr {[info exists ::env(TRUNK_SPACING)] ? $::env(TRUNK_SPACI
 set access_max [expr {[info exists ::env(TRUNK_ACCESS_MAX)] ? $::env(TRUNK_ACCESS_MAX) : 0.96}]
 
 # Walk each clock from its port through buffers, inverters and clock gates, and call a
-# net a trunk net when none of its loads is a register or macro clock pin
+# net a trunk net when it drives a buffer or a gate. A net that drives a buffer and also a
+# macro clock pin, as the macro clock advance leaves it, is above the leaf buffers too.
 proc clock_nets {port} {
   set block [ord::get_db_block]
   set found {}
-  set nets [list [list [[$block findBTerm $port] getNet] 0 0]]
+  set nets [list [list [[$block findBTerm $port] getNet] 0 0 0]]
   for {set index 0} {$index < [llength $nets]} {incr index} {
-    lassign [lindex $nets $index] net depth gated
+    lassign [lindex $nets $index] net depth gated gate_output
     set sinks 0
     set gates 0
     set buffers 0
@@ -27,19 +28,19 @@ proc clock_nets {port} {
         incr sinks
       } elseif {[string match $::clock_gate_pattern [master_name $inst]] && [[$iterm getMTerm] getName] eq "CLK"} {
         incr gates
-        lappend nets [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] 1]
+        lappend nets [list [[$inst findITerm GCLK] getNet] [expr {$depth + 1}] 1 1]
       } elseif {[pass_through_input $inst] ne "NULL"} {
         incr buffers
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [list [$output getNet] [expr {$depth + 1}] $gated]
+            lappend nets [list [$output getNet] [expr {$depth + 1}] $gated 0]
           }
         }
       } else {
         incr sinks
       }
     }
-    lappend found [list $net $depth [expr {$sinks == 0}] $buffers $gates $sinks $gated]
+    lappend found [list $net $depth [expr {$buffers + $gates > 0}] $buffers $gates $sinks $gated $gate_output]
   }
   return $found
 }

@@ -131,6 +131,12 @@ foreach clock {clk hclk} {
       lappend trunk_items [concat $clock $item]
       incr count
     }
+
+    # A gate must drive its bank's root buffer, never the registers themselves
+    lassign $item net depth trunk buffers gates sinks gated gate_output
+    if {$gate_output && $sinks > 0} {
+      fail "$clock: gate output [$net getName] drives $sinks registers or macro pins directly"
+    }
   }
   puts "\[trunk\] $clock: [llength $nets] clock nets, $count above the leaves"
   if {$count == 0} {

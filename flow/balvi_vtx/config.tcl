@@ -104,10 +104,11 @@ set eco_hold_margin 0.05
 set eco_hold_target 0.02
 set eco_rounds 2
 # Trunk cells whose pins the router reaches by long jogs move at most this many sites along
-# their row and rows up or down, in up to this many rounds of moves and routing
+# their row and rows up or down, in up to this many rounds of moves and routing. The gated
+# banks nearly double the trunk nets, and five rounds then left three nets with long jogs.
 set trunk_access_sites 40
 set trunk_access_rows 2
-set trunk_access_rounds 5
+set trunk_access_rounds 8
 # Narrow trunk pieces this far from every pin are jogs in a run, fenced by this half width and half
 # height on their layer while their net is routed again
 set trunk_fence_reach 3.0

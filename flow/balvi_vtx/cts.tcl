@@ -24,7 +24,8 @@ source $flow_dir/../lib/sram_clock.tcl
 advance_sram_clocks $cts_cluster_size $sram_clock_rounds
 
 # Put the trunk, every clock net above the leaf buffers, on the wide rule. The walk passes
-# through the clock gates, so that the gated trees get the rule as well.
+# through the clock gates, so that the gated trees get the rule as well. A net that drives a
+# buffer is above the leaves even where the macro clock advance has put macro pins on it.
 foreach ndr_file [glob -nocomplain [file join $::env(KIT_DIR) *.tcl]] {
   source $ndr_file
 }
@@ -42,7 +43,7 @@ foreach port [concat [get_ports clk] [get_ports hclk]] {
 while {[llength $pending] > 0} {
   set net [lindex $pending 0]
   set pending [lrange $pending 1 end]
-  set sinks 0
+  set stages 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
       continue
@@ -50,16 +51,15 @@ while {[llength $pending] > 0} {
     set inst [$iterm getInst]
     set gate [string match *lgcp* [[$inst getMaster] getName]]
     if {$gate || ([pass_through_input $inst] ne "NULL" && ![is_macro $inst])} {
+      incr stages
       foreach output [$inst getITerms] {
         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
         }
       }
-    } else {
-      incr sinks
     }
   }
-  if {$sinks == 0} {
+  if {$stages > 0} {
     $net setNonDefaultRule $trunk_rule
     lappend ::trunk_net_names [$net getName]
     incr trunk_nets
