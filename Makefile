@@ -22,6 +22,7 @@ include checks.mk
 include views.mk
 include metal.mk
 include analyses.mk
+include lockstep.mk
 
 export DESIGN BUILD_DIR KIT_DIR SDC_FILE PDK_ROOT FLOW_HOME PLATFORM_DIR LAYOUT_HOOKS ECO_CHANGES OPENROAD
 export EXTRACT_THREADS = $(LAYOUT_THREADS)
@@ -169,7 +170,8 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-project-checks: check-floorplan floorplan-faults metal-eco-fault clock-report trunk-report sram-paths scan-sim reset-sim equiv
+project-checks: check-floorplan floorplan-faults metal-eco-fault clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim \
+  lockstep lockstep-fault equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off
 # checks beside the project's own. Sign-off's routing check is left to make signoff: it takes over
