@@ -58,14 +58,17 @@ trunk-report: $(CHECK_SPEFS)
 
 # Make each bad copy of the routed layout and require the trunk check to fail it for its own
 # fault, on the net that the copy names in its fault_net file. The gate_output copy takes the rule
-# off the output net of the first clock gate by name whose output is a trunk net. Every copy is
-# timed on the good layout's sign-off SPEFs, because the copies have no DEF to extract, and
-# extraction would stop on the crowded copy's wire where it touches another. A net that a copy
-# routes again keeps its old parasitics, which the rule count never reads.
+# off the output net of the first clock gate by name whose output is a trunk net, and the
+# gate_registers copy moves the clock pin of one register below that gate's root buffer onto the
+# same net. The gate rule has no counter in the summary, so that copy is judged by the report's
+# failure lines. Every copy is timed on the good layout's sign-off SPEFs, because the copies have
+# no DEF to extract, and extraction would stop on the crowded copy's wire where it touches
+# another. A net that a copy routes again keeps its old parasitics, which the rule count never
+# reads.
 TRUNK_FAULTS ?= $(BUILD_DIR)/trunk_faults
 
 trunk-faults: $(CHECK_SPEFS)
-	@set -o pipefail; for fault in unruled gate_output crowded; do \
+	@set -o pipefail; for fault in unruled gate_output gate_registers crowded; do \
 	  folder=$(TRUNK_FAULTS)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	  echo "[trunk] making the $$fault copy in $$folder"; \
 	  TRUNK_FAULT=$$fault FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$$folder/$(notdir $(CHECK_DB)) \
@@ -75,9 +78,13 @@ trunk-faults: $(CHECK_SPEFS)
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/trunk_report.log scripts/trunk_report.tcl | sed -n '/^\[trunk\]/p'; then \
 	    echo "[trunk] ERROR: the check passed the $$fault copy"; exit 1; fi; \
 	  report=$$folder/$(CHECK_STAGE).trunk.rpt; \
+	  net=$$(cat $$folder/fault_net) || exit 1; \
+	  if [ $$fault = gate_registers ]; then \
+	    sed -n '/^result: FAIL/,$$p' $$report | grep -qF "gate output $$net drives" \
+	      || { echo "[trunk] ERROR: the check did not fail the gate output $$net of the $$fault copy"; exit 1; }; \
+	    echo "[trunk] the check failed the gate output $$net of the $$fault copy, as it must"; continue; fi; \
 	  case "$$fault" in unruled|gate_output) counter=rule; note="rule none";; crowded) counter=spacing; note="um from";; esac; \
 	  grep -q "^summary: .*$$counter [1-9]" $$report || { echo "[trunk] ERROR: the check failed the $$fault copy without a $$counter fault"; exit 1; }; \
-	  net=$$(cat $$folder/fault_net) || exit 1; \
 	  FAULT_ROW_NET="$$net" awk '$$3 == ENVIRON["FAULT_ROW_NET"] && $$NF == "FAIL" { getline; print; exit }' $$report | grep -q "$$note" \
 	    || { echo "[trunk] ERROR: the check did not fail $$net of the $$fault copy on $$counter"; exit 1; }; \
 	  echo "[trunk] the check failed $$net of the $$fault copy on $$counter, as it must"; \

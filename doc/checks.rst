@@ -155,12 +155,15 @@ Clock trunk
 -----------
 
 ``scripts/trunk_report.tcl`` walks the clocks in the same way and calls a net a
-trunk net when none of its loads is a register or macro clock pin. This
-takes in the nets that feed clock gates and the upper nets of the trees
-behind them. On a routed stage it lists every trunk net with its level,
-driver, rule, the length and width of its wire on each layer, its longest
-pin-access piece, its least spacing and the worst slew at its pins, and the
-net fails if it breaks any of the limits below.
+trunk net when it drives a buffer or a clock gate. The trunk therefore runs
+from the clock port through the clock gates and their root buffers down to
+the nets that feed the leaf buffers, and a net that drives only registers and
+macro clock pins is a leaf net. Where the clock tree stage advances a macro
+clock, it can leave macro clock pins on a net that also drives buffers, and
+such a net is a trunk net too. On a routed stage the check lists every trunk
+net with its level, driver, rule, the length and width of its wire on each
+layer, its longest pin-access piece, its least spacing and the worst slew at
+its pins, and the net fails if it breaks any of the limits below.
 
 =====================================================  =======================================
 Item                                                   Limit
@@ -174,6 +177,8 @@ Pin-access piece, reach past its pin                   0.96 um at most
 Spacing of the rule's wire to any other shape on its   0.42 um at least
 layer
 Slew at every pin of every clock net, leaves too       0.5 ns at most
+Register and macro clock pins on the output net of a   none
+clock gate
 =====================================================  =======================================
 
 A pin-access piece is any wire of a trunk net on Metal1 to Metal3, or any wire
@@ -184,6 +189,20 @@ they are wide (the landings of vias) are not counted. ``TRUNK_WIDTH``,
 ``TRUNK_SPACING``, ``TRUNK_ACCESS_MAX`` and ``CLOCK_SLEW_MAX`` change the
 limits. The rule itself is made by the kit grade
 (``build/kit/clock_trunk_ndr.tcl``).
+
+Every clock gate must drive the root buffer of its bank, which fans the gated
+clock out to the bank's leaf buffers (specification, section Gate timing). A
+gate whose output net also carries register or macro clock pins fails the
+check with a line such as ``clk: gate output NET drives 1 registers or macro
+pins directly`` among the failures at the end of the report. This fault has
+no count of its own in the summary line.
+
+The release 1.2 layout was routed while any register or macro clock pin made
+a net a leaf net. Its 11 ``clk`` nets that drive both buffers and macro clock
+pins (16 pins in all) are therefore not on the rule. The check now counts
+1,058 trunk nets on that layout and fails it on these 11, with pin-access
+pieces of up to 307.04 um (``make trunk-report`` on the release 1.2 layout,
+commit f971c61). The clock tree stage now puts such nets on the rule.
 
 Pin-access allowance
 ~~~~~~~~~~~~~~~~~~~~
@@ -262,8 +281,9 @@ fence over all of them. That fence is stretched by 8 um
 (``trunk_fence_step``) at each end, in the direction in which the jog slid,
 for every further round in which the jog came back. Before the fences were
 kept and joined, one trunk net of lane 1 kept a narrow Metal5 jog that slid
-one track along in every round. The stage runs up to 5 rounds of moves, fences and routing
-(``trunk_access_rounds`` in ``flow/balvi_vtx/config.tcl``).
+one track along in every round. The stage runs up to 8 rounds of moves,
+fences and routing (``trunk_access_rounds`` in ``flow/balvi_vtx/config.tcl``),
+and the layouts up to release 1.2 were made with 5.
 
 In the release 1.1 run the first round of trunk access fenced 7 jogs and
 moved 53 cells, and the second found every trunk pin within 0.94 um (run
@@ -274,27 +294,57 @@ longest piece at 0.89 um (run record Release 1.2).
 Bad copies
 ~~~~~~~~~~
 
-``make trunk-faults`` makes two bad copies of ``CHECK_DB`` with
-``scripts/trunk_faults.tcl`` in ``$(BUILD_DIR)/trunk_faults`` and runs the
-check on each. The target fails if the check passes a copy, or fails it
-without the fault that the copy holds.
+``make trunk-faults`` makes four bad copies of ``CHECK_DB`` with
+``scripts/trunk_faults.tcl`` in ``$(BUILD_DIR)/trunk_faults`` (or
+``TRUNK_FAULTS``) and runs the check on each. Each copy names its faulty net
+in the file ``fault_net`` beside it. The target fails if the check passes a
+copy, or fails it without the copy's fault on that net.
 
-=========  ==================================================  =============
-Copy       Fault                                               Must fail on
-=========  ==================================================  =============
-unruled    The rule is taken off ``clknet_3_1__f_hclk``, and   rule
-           the net is routed again by an incremental global
-           route and a detailed route
-crowded    A Metal4 wire of a net of its own, 0.20 um wide     spacing
-           and 2 um long, 0.30 um beside that net's first
-           Metal4 segment longer than 10 um
-=========  ==================================================  =============
+==============  ===================================================  =========================
+Copy            Fault                                                Must fail on
+==============  ===================================================  =========================
+unruled         The rule is taken off ``clknet_3_1__f_hclk``, and    rule, in the net's row
+                the net is routed again by an incremental global
+                route and a detailed route
+gate_output     The rule is taken off the output net of the first    rule, in the net's row
+                clock gate by name whose output is a trunk net, and
+                the net is routed again in the same way
+gate_registers  The clock pin of the first register by name below    the gate rule, in the
+                the root buffer of that same gate is moved onto the  line ``gate output NET
+                gate's output net. Nothing is routed                 drives``
+crowded         A Metal4 wire of a net of its own, 0.20 um wide      spacing, in the net's row
+                and 2 um long, 0.30 um beside the first Metal4
+                segment of ``clknet_3_1__f_hclk`` longer than 10 um
+==============  ===================================================  =========================
 
-``FAULT_NET`` and ``FAULT_GAP`` choose another net and gap. Both copies are
-timed on the sign-off SPEFs of ``CHECK_DB``, linked into their folders,
-because a copy has no DEF to extract and extraction would stop where the
-crowded copy's wire touches another net. The net that the unruled copy
-routes again keeps its old parasitics, which the rule count does not read.
+``FAULT_NET`` and ``FAULT_GAP`` choose another net and gap for the unruled
+and crowded copies. Every copy is timed on the sign-off SPEFs of
+``CHECK_DB``, linked into its folder, because a copy has no DEF to extract and
+extraction would stop where the crowded copy's wire touches another net. The
+nets that the unruled and gate_output copies route again keep their old
+parasitics, which the rule count does not read. In the gate_registers copy
+the SPEF still puts the moved pin on its leaf net, so that copy also fails on
+one partially unannotated driver, the gate's GCLK pin.
+
+On the release 1.2 layout (6_final of commit f971c61, 26 clock gates),
+``make trunk-faults`` with ``CHECK_THREADS=4`` passed in 2 minutes, and the
+check failed the copies as listed below. Both gate copies took
+``g_lane[0].u_lane.u_park_gate.u_cell``, and the gate_registers copy moved
+``g_lane[0].u_lane.parked_index[0]$_DFF_P_``, the first of the 83 registers
+below its root buffer. Every copy also failed on the 11 macro clock nets
+described above. The target still passes, because it judges each copy on its
+own net alone.
+
+==============  ================================  ==========================================
+Copy            Faulty net                        Failure on that net
+==============  ================================  ==========================================
+unruled         ``clknet_3_1__f_hclk``            rule none, pin access reaches 30.04 um past
+                                                  its pin
+gate_output     ``g_lane[0].u_lane._00081_``      rule none, pin access reaches 18.14 um past
+                                                  its pin
+gate_registers  ``g_lane[0].u_lane._00081_``      gate output drives 1 register directly
+crowded         ``clknet_3_1__f_hclk``            0.300 um from the added Metal4 wire
+==============  ================================  ==========================================
 
 SRAM read paths
 ---------------

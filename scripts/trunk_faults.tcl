@@ -30,6 +30,34 @@ proc trunk_net {name} {
   return $net
 }
 
+# Find the first clock gate by name whose output net is a trunk net
+proc first_trunk_gate {} {
+  array set trunk_ids {}
+  foreach clock {clk hclk} {
+    foreach item [clock_nets $clock] {
+      if {[lindex $item 2]} {
+        set trunk_ids([[lindex $item 0] getId]) 1
+      }
+    }
+  }
+  set gates {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $::clock_gate_pattern [master_name $inst]]} {
+      lappend gates [list [$inst getName] $inst]
+    }
+  }
+  foreach entry [lsort -index 0 $gates] {
+    lassign $entry gate_name inst
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL" && [info exists trunk_ids([$output getId])]} {
+      puts "\[fault\] $gate_name, first of [llength $gates] clock gates by name, drives trunk net [$output getName]"
+      return [list $gate_name [$output getName]]
+    }
+  }
+  puts "\[fault\] ERROR: none of the [llength $gates] clock gates drives a trunk net"
+  exit 1
+}
+
 # Take the rule and the wire off a trunk net and route the net again, as the flow would have
 proc route_without_rule {net} {
   set name [$net getName]
@@ -76,37 +104,50 @@ switch $fault {
     route_without_rule $net
   }
   gate_output {
-    # Pick the first clock gate by name whose output net is a trunk net
-    array set trunk_ids {}
-    foreach clock {clk hclk} {
-      foreach item [clock_nets $clock] {
-        if {[lindex $item 2]} {
-          set trunk_ids([[lindex $item 0] getId]) 1
+    lassign [first_trunk_gate] gate_name name
+    set net [trunk_net $name]
+    route_without_rule $net
+  }
+  gate_registers {
+    # Collect the registers below the gate's root buffer
+    lassign [first_trunk_gate] gate_name name
+    set output [$block findNet $name]
+    set registers {}
+    set nets [list $output]
+    for {set index 0} {$index < [llength $nets]} {incr index} {
+      foreach iterm [[lindex $nets $index] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[is_flop $inst]} {
+          if {$index > 0 && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers [list [$inst getName] $iterm]
+          }
+        } elseif {[pass_through_input $inst] ne "NULL"} {
+          foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+              lappend nets [$pin getNet]
+            }
+          }
         }
       }
     }
-    set gates {}
-    foreach inst [$block getInsts] {
-      if {[string match $clock_gate_pattern [master_name $inst]]} {
-        lappend gates [list [$inst getName] $inst]
-      }
-    }
-    set name ""
-    foreach entry [lsort -index 0 $gates] {
-      lassign $entry gate_name inst
-      set output [[$inst findITerm GCLK] getNet]
-      if {$output ne "NULL" && [info exists trunk_ids([$output getId])]} {
-        set name [$output getName]
-        break
-      }
-    }
-    if {$name eq ""} {
-      puts "\[fault\] ERROR: none of the [llength $gates] clock gates drives a trunk net"
+    if {[llength $registers] == 0} {
+      puts "\[fault\] ERROR: no register is clocked below the root buffer of $gate_name"
       exit 1
     }
-    puts "\[fault\] $gate_name, first of [llength $gates] clock gates by name, drives trunk net $name"
-    set net [trunk_net $name]
-    route_without_rule $net
+
+    # Move the first of them by name onto the gate's output
+    lassign [lindex [lsort -index 0 $registers] 0] register_name pin
+    set leaf [[$pin getNet] getName]
+    $pin disconnect
+    $pin connect $output
+    if {[$pin getNet] ne $output} {
+      puts "\[fault\] ERROR: $register_name/CLK did not move onto $name"
+      exit 1
+    }
+    puts "\[fault\] moved $register_name/CLK, first of [llength $registers] registers below $gate_name, from $leaf onto the gate's output $name"
   }
   crowded {
     # Put a short Metal4 wire of a net of its own 0.30 um beside the first long vertical
@@ -141,7 +182,7 @@ switch $fault {
       [microns $gap] $name [microns $x1] [microns $middle]]
   }
   default {
-    puts "\[fault\] ERROR: fault '$fault' is none of unruled, gate_output and crowded"
+    puts "\[fault\] ERROR: fault '$fault' is none of unruled, gate_output, gate_registers and crowded"
     exit 1
   }
 }
