@@ -502,6 +502,8 @@ Stage 4         products with the table data,          283          ``live[3]``
 Stage 5 to 29   arithmetic, dividers, square roots     3,432 in     ``live[K-1]``
                 and data delay lines                   25 banks
                                                        (52 to 261)
+Table read      the macros' read registers             80           ``live[2] |
+                (``rdata`` of both tables)                          tbl_read_pending[0]``
 Table request   ``tbl_write_q`` to ``tbl_wdata_q``     43           ``tbl_req``
 Read-back       ``tbl_rdata``                          64           ``tbl_read_pending[1]``
 Parked track    ``parked_track``, ``parked_index``     85           ``park``
@@ -510,10 +512,11 @@ Snapshot        entries                                \-           ``event_end 
                                                                     snap_clear``
 ==============  =====================================  ===========  ============================
 
-The table macros' read data serves pairs and read-back alike. Pairs are
-loaded into stage 4 on ``live[3]``, and read-back into ``tbl_rdata`` on
-``tbl_read_pending[1]``, the cycle in which the macros still hold the word
-that the request read. The parked track and the two lists were gated before
+The table macros' read registers serve pairs and read-back alike, so they
+open in the cycle after either kind of read: after a pair's read on
+``live[2]``, and after a read-back on ``tbl_read_pending[0]``. The read-back
+word then moves into ``tbl_rdata`` on ``tbl_read_pending[1]``, while the read
+registers still hold it. The parked track and the two lists were gated before
 release 1.3 and keep their gates.
 
 Preselection and broadcast banks
