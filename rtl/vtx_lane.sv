@@ -42,6 +42,7 @@ module vtx_lane #(
   logic [4:0]  s0_index;
   logic [79:0] s0_track;
   logic [29:0] stage_clk;
+  logic [29:1] live;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -188,25 +189,37 @@ module vtx_lane #(
   logic [63:0] trig_rdata;
   logic [15:0] cosh_rdata;
 
+  // Load the macros' read registers in the cycle after a pair's read or a read-back
+  logic table_read_clk;
+
+  vtx_clock_gate u_table_read_gate (
+    .clk         (clk),
+    .enable      (live[2] | tbl_read_pending[0]),
+    .test_enable (scan_en),
+    .gated_clk   (table_read_clk)
+  );
+
   // The table port only runs while the pipeline is empty, so it takes the macros without arbitration.
   vtx_sram_1p_256x64 u_trig_table (
-    .clk   (clk),
-    .en    (tbl_req_q ? !tbl_sel_q : s1_pair),
-    .write (tbl_req_q && tbl_write_q),
-    .addr  (tbl_req_q ? tbl_addr_q : s1_tidx),
-    .wdata ({tbl_wdata_q, tbl_wdata_q}),
-    .wmask (tbl_half_q ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}}),
-    .rdata (trig_rdata)
+    .clk      (clk),
+    .read_clk (table_read_clk),
+    .en       (tbl_req_q ? !tbl_sel_q : s1_pair),
+    .write    (tbl_req_q && tbl_write_q),
+    .addr     (tbl_req_q ? tbl_addr_q : s1_tidx),
+    .wdata    ({tbl_wdata_q, tbl_wdata_q}),
+    .wmask    (tbl_half_q ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}}),
+    .rdata    (trig_rdata)
   );
 
   vtx_sram_1p_256x16 u_cosh_table (
-    .clk   (clk),
-    .en    (tbl_req_q ? tbl_sel_q : s1_pair),
-    .write (tbl_req_q && tbl_write_q),
-    .addr  (tbl_req_q ? tbl_addr_q : s1_cidx),
-    .wdata (tbl_wdata_q[15:0]),
-    .wmask ({16{1'b1}}),
-    .rdata (cosh_rdata)
+    .clk      (clk),
+    .read_clk (table_read_clk),
+    .en       (tbl_req_q ? tbl_sel_q : s1_pair),
+    .write    (tbl_req_q && tbl_write_q),
+    .addr     (tbl_req_q ? tbl_addr_q : s1_cidx),
+    .wdata    (tbl_wdata_q[15:0]),
+    .wmask    ({16{1'b1}}),
+    .rdata    (cosh_rdata)
   );
 
   // Load the read-back word while the macros still hold it
@@ -283,8 +296,6 @@ module vtx_lane #(
   );
 
   // Mark the stages that hold a pair
-  logic [29:1] live;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       live <= '0;

@@ -2,6 +2,7 @@
 
 module vtx_sram_1p_256x64 (
   input  logic        clk,
+  input  logic        read_clk,
   input  logic        en,
   input  logic        write,
   input  logic [7:0]  addr,
@@ -32,8 +33,9 @@ module vtx_sram_1p_256x64 (
     .A_BIST_BM   ('0)
   );
 
-  // The macro's read data settles late in the cycle, so it goes straight into this register.
-  always_ff @(posedge clk) begin
+  // The macro's read data settles late in the cycle, so it goes straight into this register,
+  // whose clock the user opens in the cycle after a read.
+  always_ff @(posedge read_clk) begin
     rdata <= macro_dout;
   end
 
