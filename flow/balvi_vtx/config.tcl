@@ -125,8 +125,10 @@ set cts_buffer {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
 set cts_max_skew 0.3
 set trunk_layers Metal4-Metal5
-# Buffers taken off each macro clock, ahead of its read registers
+# Buffers taken off each macro clock, ahead of its read registers, and the buffer that then
+# keeps a macro clock pin off a trunk net
 set sram_clock_rounds 2
+set sram_clock_buffer sg13g2_buf_4
 
 # Placed-design limits
 set core_util_placed_max 0.80

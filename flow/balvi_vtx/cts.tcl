@@ -22,10 +22,10 @@ set_propagated_clock [all_clocks]
 # Clock each macro ahead of its read registers
 source $flow_dir/../lib/sram_clock.tcl
 advance_sram_clocks $cts_cluster_size $sram_clock_rounds
+isolate_sram_clocks $sram_clock_buffer
 
 # Put the trunk, every clock net above the leaf buffers, on the wide rule. The walk passes
-# through the clock gates, so that the gated trees get the rule as well. A net that drives a
-# buffer is above the leaves even where the macro clock advance has put macro pins on it.
+# through the clock gates, so that the gated trees get the rule as well.
 foreach ndr_file [glob -nocomplain [file join $::env(KIT_DIR) *.tcl]] {
   source $ndr_file
 }

@@ -177,3 +177,39 @@ proc advance_sram_clocks_once {max_fanout round} {
   }
   flow_log "SRAM clock: $advanced macro clock pins advanced by one buffer in round $round"
 }
+
+# Give each macro clock pin that the advance left on a net of the trunk a buffer of its own. A
+# net that drives buffers is above the leaves, so it must keep to the trunk's layers and widths,
+# which no wire into a macro's clock pin below the macro's obstruction can. The new buffer's net is
+# a leaf net that reaches the pin on any layer.
+proc isolate_sram_clocks {buffer_cell} {
+  set block [ord::get_db_block]
+  set isolated 0
+  foreach inst [$block getInsts] {
+    if {![is_macro $inst]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
+        continue
+      }
+      set stages 0
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && ![is_macro [$load getInst]] && ![is_flop [$load getInst]]} {
+          incr stages
+        }
+      }
+      if {$stages == 0} {
+        continue
+      }
+      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
+      set suffix "[string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]"
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+        -buffer_name clkbuf_macro_$suffix -net_name clknet_macro_$suffix
+      flow_log "SRAM clock: $pin_name takes a buffer of its own on [$net getName], which drives $stages buffers"
+      incr isolated
+    }
+  }
+  flow_log "SRAM clock: $isolated macro clock pins isolated from the trunk"
+}
