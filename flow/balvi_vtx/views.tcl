@@ -69,24 +69,79 @@ set model [file join $views_dir ${design}_${view_mode}_$view_corner.lib]
 write_timing_model -library_name ${design}_${view_mode}_$view_corner $model
 flow_log "wrote the $view_mode timing model at $view_corner"
 
-# Put the cell derates into the clock-to-output arcs
+# Put the derates into the clock-to-output arcs
 # The layout tool leaves the derates out of these arcs, though it keeps them in the port checks.
-# Each output has two arcs, the early one first, and each takes the constraints' early or late cell
-# derate of this corner. Nets are derated by 1.05 only, so the slow late arcs come out a little
-# pessimistic. The model check finds any change of the derates that this table misses.
-set cell_derates {slow {0.95 1.113} typ {0.95 1.05} fast {0.95 1.05}}
-lassign [dict get $cell_derates $view_corner] early_derate late_derate
+# Each arc must take the cell derate on its cells and the net derate on its wires, as the block's
+# own timing does, so the arc is scaled by the cell derate and the wires' excess is taken back.
+# That excess is measured on the block's worst path to the output on the same edge. The model
+# check finds any change of the constraints' derates that this table misses.
+set derates {
+  slow {cell {0.95 1.113} net {0.95 1.05}}
+  typ  {cell {0.95 1.05}  net {0.95 1.05}}
+  fast {cell {0.95 1.05}  net {0.95 1.05}}
+}
+set cell_derates [dict get $derates $view_corner cell]
+set net_derates [dict get $derates $view_corner net]
+
+# Sum the data wires of each output's worst path, early and late, on each edge
+set shares {}
+foreach side {min max} {
+  foreach edge {rise fall} {
+    foreach path [find_timing_paths -${edge}_to [all_outputs] -path_delay $side -unconstrained -sort_by_slack \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+      set name [get_full_name [get_property $path endpoint]]
+      if {[dict exists $shares $name $side $edge]} {
+        continue
+      }
+      set points [get_property $path points]
+      set last [expr {[llength $points] - 1}]
+      set wire 0.0
+      for {set index 1} {$index <= $last} {incr index} {
+        set point [lindex $points $index]
+        if {$index == $last || [get_property [get_property $point pin] direction] eq "input"} {
+          set wire [expr {$wire + [get_property $point arrival] - [get_property [lindex $points $index-1] arrival]}]
+        }
+      }
+      set launch [get_property $path startpoint]
+      dict set shares $name $side $edge [list $launch [get_property $launch arrival_${side}_rise] $wire]
+    }
+  }
+}
+
+# Add the clock wires' share, the shift of each launch pin with the clock nets at the cell derate
+# The rising arrival is read for either edge, because the flops' resets only pull Q low.
+set_timing_derate -early -net_delay -clock [lindex $cell_derates 0]
+set_timing_derate -late -net_delay -clock [lindex $cell_derates 1]
+set corrections {}
+dict for {name sides} $shares {
+  dict for {side edges} $sides {
+    set index [expr {$side eq "min" ? 0 : 1}]
+    set cell [lindex $cell_derates $index]
+    set net [lindex $net_derates $index]
+    dict for {edge share} $edges {
+      lassign $share launch arrival wire
+      set clock_wire [expr {[get_property $launch arrival_${side}_rise] - $arrival}]
+      dict set corrections $name $side $edge [expr {$clock_wire + $wire * ($cell - $net) / $net}]
+    }
+  }
+}
+set_timing_derate -early -net_delay -clock [lindex $net_derates 0]
+set_timing_derate -late -net_delay -clock [lindex $net_derates 1]
+
+# Scale each table row by the cell derate and take back the wires' excess
 set channel [open $model]
 set lines [split [read $channel] \n]
 close $channel
+set pin ""
 set output_pin 0
 set arc 0
 set edge_arc 0
 set table ""
 set scaled 0
+set largest 0.0
 set patched {}
 foreach line $lines {
-  if {[regexp {^\s*pin\("[^"]+"\)} $line]} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
     set output_pin 0
     set arc 0
   } elseif {[regexp {^\s*direction : output;} $line]} {
@@ -96,13 +151,20 @@ foreach line $lines {
   } elseif {$output_pin && [regexp {^\s*timing_type : rising_edge;} $line]} {
     set edge_arc [incr arc]
     if {$arc > 2} {
-      flow_fail "an output of the model has more than an early and a late arc"
+      flow_fail "output $pin of the model has more than an early and a late arc"
     }
   }
   regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table
   if {$edge_arc && $table in {cell_rise cell_fall} && [regexp {^(\s*(?:values\()?)"([^"]+)"(.*)$} $line -> head numbers tail]} {
-    set scale [expr {$edge_arc == 1 ? $early_derate : $late_derate}]
-    set numbers [lmap value [split $numbers ,] {format %.5f [expr {$value * $scale}]}]
+    set side [expr {$edge_arc == 1 ? "min" : "max"}]
+    set edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]
+    if {![dict exists $corrections $pin $side $edge]} {
+      flow_fail "the model has a $side $edge arc on $pin, where the block has no path"
+    }
+    set scale [lindex $cell_derates [expr {$side eq "min" ? 0 : 1}]]
+    set correction [dict get $corrections $pin $side $edge]
+    set largest [expr {max($largest, abs($correction))}]
+    set numbers [lmap value [split $numbers ,] {format %.5f [expr {$value * $scale - $correction}]}]
     set line "$head\"[join $numbers ,]\"$tail"
     incr scaled
   }
@@ -111,7 +173,8 @@ foreach line $lines {
 set channel [open $model w]
 puts -nonewline $channel [join $patched \n]
 close $channel
-flow_log "derated $scaled table rows of the clock-to-output arcs by $early_derate and $late_derate"
+flow_log "derated $scaled table rows of the clock-to-output arcs by [join $cell_derates { and }] on cells and\
+  [join $net_derates { and }] on wires, largest wire correction [format %.1f [expr {1000 * $largest}]] ps"
 
 # Report the clock insertion delay
 set report [report_path views_${view_mode}_$view_corner.clock.rpt]
