@@ -170,7 +170,7 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-project-checks: check-floorplan floorplan-faults metal-eco-fault clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim \
+project-checks: check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim \
   lockstep lockstep-fault equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off

@@ -7,13 +7,16 @@ METAL_THREADS ?= 4
 METAL_FAULT_DIR ?= $(BUILD_DIR)/metal_fault
 METAL_FAULT_CHANGES ?= $(FLOW_DIR)/metal_bad_changes.tcl
 METAL_FAULT_REASON ?= resized
+METAL_ANTENNA_DIR ?= $(BUILD_DIR)/metal_antenna
+METAL_ANTENNA_CHANGES ?= $(FLOW_DIR)/metal_antenna_changes.tcl
+METAL_ANTENNA_NET ?= $(shell sed -n 's/^# net: //p' $(METAL_ANTENNA_CHANGES))
 
 METAL_OUT = $(abspath $(METAL_DIR))
 METAL_ENV = BUILD_DIR=$(METAL_OUT) METAL_START=$(abspath $(METAL_START)) METAL_CHANGES=$(abspath $(METAL_CHANGES))
 METAL_SCRATCH = $(METAL_OUT)/scratch
 
-.PHONY: metal-eco metal-eco-fault
-metal-eco metal-eco-fault: LAYOUT_THREADS = $(METAL_THREADS)
+.PHONY: metal-eco metal-eco-fault metal-eco-antenna
+metal-eco metal-eco-fault metal-eco-antenna: LAYOUT_THREADS = $(METAL_THREADS)
 
 # Run and time one step
 define metal_step
@@ -63,6 +66,28 @@ metal-eco-fault:
 	  tail -5 $(METAL_FAULT_DIR)/fault.log; echo "[metal] ERROR: the stage did not stop on the change list's $(METAL_FAULT_REASON) cell"; exit 1; fi
 	@grep "ERROR:" $(METAL_FAULT_DIR)/fault.log
 	@echo "[metal] the stage refused the $(METAL_FAULT_REASON) cell, as it must"
+
+# Mend an antenna fault with a spare diode
+# The change list breaks the antenna rule on one net. Every cluster keeps a free diode, so the stage
+# must mend the fault with the one nearest to the net's gate and end clear of faults. A stop on the
+# fault fails here too.
+metal-eco-antenna:
+	@[ -n "$(METAL_ANTENNA_NET)" ] || { echo "[metal] ERROR: $(METAL_ANTENNA_CHANGES) names no net"; exit 1; }
+	@rm -rf $(METAL_ANTENNA_DIR); mkdir -p $(METAL_ANTENNA_DIR)
+	@echo "[metal] running $(METAL_ANTENNA_CHANGES) in $(METAL_ANTENNA_DIR)"
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory metal-eco METAL_DIR=$(METAL_ANTENNA_DIR) METAL_CHANGES=$(METAL_ANTENNA_CHANGES) \
+	  > $(METAL_ANTENNA_DIR)/antenna.log 2>&1 || status=1; \
+	echo "[metal] the stage took $$(( $$(date +%s) - start )) s"; \
+	grep -E "^\[(flow|metal)\] .*(antenna fault|antenna check|diode|ERROR)" $(METAL_ANTENNA_DIR)/antenna.log; \
+	if [ $$status -ne 0 ]; then echo "[metal] ERROR: the stage stopped, where it should have mended the fault"; exit 1; fi
+	@grep "round 1: antenna faults on " $(METAL_ANTENNA_DIR)/antenna.log | grep -q -F -- "$(METAL_ANTENNA_NET)" || \
+	  { echo "[metal] ERROR: the change list left $(METAL_ANTENNA_NET) without an antenna fault"; exit 1; }
+	@grep -q -F "[flow] antenna check: no violation" $(METAL_ANTENNA_DIR)/antenna.log || \
+	  { echo "[metal] ERROR: no clean antenna check of the result"; exit 1; }
+	@$(PYTHON) scripts/metal_splice.py diode --start $(METAL_START)/6_final.def --result $(METAL_ANTENNA_DIR)/6_final.def \
+	  --net '$(METAL_ANTENNA_NET)' --cell-lef $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+	@echo "[metal] the stage mended the antenna fault on $(METAL_ANTENNA_NET) with the nearest spare diode, as it must"
 
 # The trial metal-only change, from committed files
 # A copy of the committed project takes the trial patch and synthesizes it, the released layout

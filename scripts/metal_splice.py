@@ -351,6 +351,109 @@ def compare(args):
     log("no other net differs from the start")
 
 
+def net_pins(lines):
+    """(instance, pin) pairs of a DEF net entry, the block's own pins left out."""
+    tokens = " ".join(lines).replace(";", " ").split()
+    pins = []
+    index = 2
+    while index < len(tokens) and tokens[index] == "(":
+        end = tokens.index(")", index)
+        if tokens[index + 1] != "PIN":
+            pins.append((tokens[index + 1], tokens[index + 2]))
+        index = end + 1
+    return pins
+
+
+def input_pins(lef_file):
+    """Input pins of each cell in a LEF."""
+    with open(lef_file) as handle:
+        text = handle.read()
+    inputs = {}
+    for cell, body in re.findall(r"^MACRO\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.M | re.S):
+        inputs[cell] = set(re.findall(r"^\s*PIN\s+(\S+)\s*\n\s*DIRECTION\s+INPUT\s*;", body, re.M))
+    if not inputs:
+        fail(f"no cells in {lef_file}")
+    return inputs
+
+
+def components(path):
+    """Master and location of each placed component of a DEF."""
+    places = {}
+    entry = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)")
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS "):
+                break
+        else:
+            fail(f"{path}: no COMPONENTS section")
+        for line in handle:
+            if line.startswith("END COMPONENTS"):
+                return places
+            match = entry.match(line)
+            if match:
+                places[match.group(1)] = (match.group(2), int(match.group(3)), int(match.group(4)))
+    fail(f"{path}: COMPONENTS section has no end")
+
+
+def diode(args):
+    spare_diode = re.compile(r"^spare_\d+_diode$")
+    inputs = input_pins(args.cell_lef)
+    places = components(args.start)
+    diodes = {name for name, (master, _, _) in places.items()
+              if spare_diode.match(name) and master == "sg13g2_antennanp"}
+    if not diodes:
+        fail(f"{args.start} has no spare diode")
+    log(f"reading {args.start}")
+    taken = set()
+    for _, lines in net_entries(args.start):
+        taken |= {instance for instance, _ in net_pins(lines) if instance in diodes}
+    free = diodes - taken
+    log(f"{len(diodes)} spare diodes in the start, {len(free)} of them free")
+
+    log(f"reading {args.result}")
+    pins = None
+    for name, lines in net_entries(args.result):
+        if name == args.net:
+            pins = net_pins(lines)
+            break
+    if pins is None:
+        fail(f"{args.result} has no net {args.net}")
+    connected = sorted(instance for instance, _ in pins if instance in diodes)
+    gates = []
+    for instance, pin in pins:
+        if instance in diodes:
+            continue
+        if instance not in places:
+            fail(f"{args.net}: instance {instance} is not placed in the start")
+        master = places[instance][0]
+        if master not in inputs:
+            fail(f"{args.net}: {instance} is a {master}, which {args.cell_lef} lacks")
+        if pin in inputs[master]:
+            gates.append(instance)
+    log(f"{args.net}: {len(pins)} cell pins, gates {', '.join(gates) or 'none'}, "
+        f"spare diodes {', '.join(connected) or 'none'}")
+    if not gates:
+        fail(f"{args.net} has no gate")
+    if len(connected) != 1:
+        fail(f"{args.net} has {len(connected)} spare diodes, not one")
+
+    # Rank the free diodes by their distance to the nearest gate of the net
+    def distance(name):
+        _, x, y = places[name]
+        return min(abs(x - places[gate][1]) + abs(y - places[gate][2]) for gate in gates)
+
+    ranked = sorted(free, key=lambda name: (distance(name), name))
+    taken_diode = connected[0]
+    if taken_diode not in free:
+        fail(f"{args.net} took {taken_diode}, which was not free in the start")
+    nearest = ", ".join(f"{name} {distance(name) / 1000:.1f} um" for name in ranked[:2])
+    log(f"{args.net} took {taken_diode} at {distance(taken_diode) / 1000:.1f} um from its gate, "
+        f"and the nearest free diodes are {nearest}")
+    if taken_diode != ranked[0]:
+        fail(f"{args.net} took {taken_diode}, and the nearest free diode is {ranked[0]}")
+    log(f"{args.net} ends with the nearest free spare diode")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     steps = parser.add_subparsers(dest="step", required=True)
@@ -366,11 +469,13 @@ def main():
     step.add_argument("--lef", required=True)
     step.add_argument("--nets-report", required=True)
     step.add_argument("--moved-report", required=True)
+    step = steps.add_parser("diode", help="check that a net took the free spare diode nearest to its gates")
+    step.add_argument("--start", required=True)
+    step.add_argument("--result", required=True)
+    step.add_argument("--net", required=True)
+    step.add_argument("--cell-lef", required=True)
     args = parser.parse_args()
-    if args.step == "splice":
-        splice(args)
-    else:
-        compare(args)
+    {"splice": splice, "compare": compare, "diode": diode}[args.step](args)
 
 
 if __name__ == "__main__":

@@ -258,10 +258,23 @@ proc metal_clear_wires {names} {
 }
 
 # Route the free nets
+# Global routing cures antenna faults on its own with new diodes and fill cells, which a metal-only
+# change can't take. The free nets are dont_touch while they are routed, so that their faults are
+# left to the spare diodes.
 proc metal_route {drc_file} {
+  set free {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend free $net [$net isDoNotTouch]
+      $net setDoNotTouch 1
+    }
+  }
   global_route -allow_congestion
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer $::max_route_layer \
-    -output_drc $drc_file -droute_end_iter 64
+    -output_drc $drc_file -droute_end_iter 64 -skip_antennas
+  foreach {net touch} $free {
+    $net setDoNotTouch $touch
+  }
   lassign [route_violations $drc_file] violations unrouted
   return [expr {$violations + [llength $unrouted]}]
 }
