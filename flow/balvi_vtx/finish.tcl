@@ -13,7 +13,6 @@ check_placement -verbose
 # Save the layout before extraction, which drops the router's patches
 write_stage 6_final
 write_verilog [build_path 6_final.v]
-write_sdc [build_path 6_final.sdc]
 
 # Final timing on sign-off's parasitics. Fill cells add no wire, so the ECO stage's extraction
 # stands for the final layout.
@@ -23,6 +22,11 @@ foreach corner {slow typ fast} {
 foreach corner $corners {
   read_spef -corner $corner [build_path 6_final_$corner.spef]
 }
+
+# Take the port budgets' reference register on the routed wires, as sign-off does
+read_sdc [build_path 1_synth.sdc]
+set_propagated_clock [all_clocks]
+write_sdc [build_path 6_final.sdc]
 report_timing_summary 6_final
 report_clock_skew > [report_path 6_final.skew.rpt]
 report_power -corner $signoff_corner > [report_path 6_final.power.rpt]

@@ -110,6 +110,11 @@ proc read_signoff_parasitics {stage} {
     read_spef -corner $corner [build_path ${stage}_$corner.spef]
   }
   flow_log "read sign-off's parasitics of $stage at [join $::corners {, }]"
+
+  # Take the port budgets' reference register again on the routed wires, as sign-off does. Read
+  # before the parasitics, the constraints chose a register that sat 48 ps early on them.
+  read_sdc [build_path 1_synth.sdc]
+  set_propagated_clock [all_clocks]
 }
 
 # Time the routed wires at both corners and count what misses
