@@ -47,10 +47,89 @@ proc trunk_access_failures {} {
       lappend failures [concat [list $net $term] $piece]
     }
   }
+  return [concat $failures [trunk_supply_failures]]
+}
+
+# Trunk wire nearer than the rule's spacing to a supply wire or via on Metal4 or Metal5, as
+# {net "" reach layer x y}. The router keeps the rule's spacing to signal wire only, and it put one
+# trunk wire of the gated trees 0.417 um from a supply via's Metal5 pad. The reach is given past
+# the fence reach, so that the piece gets a fence while its net is routed again.
+proc trunk_supply_failures {} {
+  set size [dbu 10.0]
+  set space [dbu $::trunk_spacing]
+  array unset ::trunk_supply_bins
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        set boxes {}
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          lassign [$box getViaXY] vx vy
+          foreach {layer x0 y0 x1 y1} [via_boxes $via] {
+            lappend boxes $layer [expr {$vx + $x0}] [expr {$vy + $y0}] [expr {$vx + $x1}] [expr {$vy + $y1}]
+          }
+        } else {
+          lappend boxes [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+        foreach {layer x0 y0 x1 y1} $boxes {
+          if {$layer ni $::trunk_layer_names} {
+            continue
+          }
+          for {set bx [expr {$x0 / $size}]} {$bx <= $x1 / $size} {incr bx} {
+            for {set by [expr {$y0 / $size}]} {$by <= $y1 / $size} {incr by} {
+              lappend ::trunk_supply_bins($layer,$bx,$by) [list $x0 $y0 $x1 $y1]
+            }
+          }
+        }
+      }
+    }
+  }
+  set failures {}
+  set rule_width [dbu [expr {$::trunk_width - 1e-4}]]
+  foreach net $::trunk_access_nets {
+    set nearest Inf
+    foreach segment [trunk_wire $net] {
+      lassign $segment layer x0 y0 x1 y1
+      if {$layer ni $::trunk_layer_names || min($x1 - $x0, $y1 - $y0) < $rule_width} {
+        continue
+      }
+      for {set bx [expr {($x0 - $space) / $size}]} {$bx <= ($x1 + $space) / $size} {incr bx} {
+        for {set by [expr {($y0 - $space) / $size}]} {$by <= ($y1 + $space) / $size} {incr by} {
+          if {![info exists ::trunk_supply_bins($layer,$bx,$by)]} {
+            continue
+          }
+          foreach supply $::trunk_supply_bins($layer,$bx,$by) {
+            lassign $supply sx0 sy0 sx1 sy1
+            set distance [expr {hypot(max(0, $sx0 - $x1, $x0 - $sx1), max(0, $sy0 - $y1, $y0 - $sy1))}]
+            if {$distance < $space - 1 && $distance < $nearest} {
+              set nearest $distance
+              set spot [list $layer [microns [expr {(max($x0, $sx0) + min($x1, $sx1)) / 2}]] \
+                [microns [expr {(max($y0, $sy0) + min($y1, $sy1)) / 2}]]]
+            }
+          }
+        }
+      }
+    }
+    if {$nearest ne "Inf"} {
+      lassign $spot layer x y
+      flow_log [format "trunk access: %s lies %.3f um from supply metal on %s at (%.2f, %.2f)" [$net getName] \
+        [microns $nearest] $layer $x $y]
+      lappend failures [list $net "" [expr {$::trunk_fence_reach + 1.0}] $layer $x $y]
+    }
+  }
   return $failures
 }
 
 proc trunk_access_pin_name {term} {
+  if {$term eq ""} {
+    return "the rule's spacing to supply metal"
+  }
   if {[string match "*BTerm*" $term]} {
     return "port [$term getName]"
   }
