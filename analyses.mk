@@ -96,3 +96,15 @@ $(LOW_R_DIR)/patched_%.rpt: $(LOW_R_PATCHED)
 
 low-r-nets: $(foreach kind,signoff patched,$(foreach corner,$(LOW_R_CORNERS),$(foreach mode,$(LOW_R_MODES),$(LOW_R_DIR)/$(kind)_$(corner)_$(mode).rpt)))
 	$(PYTHON) scripts/net_resistance.py table --out $(LOW_R_DIR) $^
+
+# Power table
+# The folders are sign-off runs of the block's configurations with --only power,ir (power alone for the idle window)
+POWER_RUNS_DIR ?= build/signoff
+POWER_RUNS ?= stream=$(POWER_RUNS_DIR)/balvi_vtx idle=$(POWER_RUNS_DIR)/balvi_vtx-idle whole=$(POWER_RUNS_DIR)/balvi_vtx-whole
+POWER_TABLE ?= runs/release_1_2_power.rst
+POWER_TITLE ?= Power of release 1.2
+
+.PHONY: power-table
+power-table:
+	$(PYTHON) scripts/power_table.py --title "$(POWER_TITLE)" --output $(POWER_TABLE) \
+	  --command "make power-table POWER_RUNS_DIR=$(POWER_RUNS_DIR)" $(POWER_RUNS)
