@@ -107,7 +107,7 @@ proc trunk_supply_failures {} {
           foreach supply $::trunk_supply_bins($layer,$bx,$by) {
             lassign $supply sx0 sy0 sx1 sy1
             set distance [expr {hypot(max(0, $sx0 - $x1, $x0 - $sx1), max(0, $sy0 - $y1, $y0 - $sy1))}]
-            if {$distance < $space - 1 && $distance < $nearest} {
+            if {$distance < $space - 0.1 && $distance < $nearest} {
               set nearest $distance
               set spot [list $layer [microns [expr {(max($x0, $sx0) + min($x1, $sx1)) / 2}]] \
                 [microns [expr {(max($y0, $sy0) + min($y1, $sy1)) / 2}]]]
