@@ -507,17 +507,27 @@ Table read      the macros' read registers             80           ``live[2] |
 Table request   ``tbl_write_q`` to ``tbl_wdata_q``     43           ``tbl_req``
 Read-back       ``tbl_rdata``                          64           ``tbl_read_pending[1]``
 Parked track    ``parked_track``, ``parked_index``     85           ``park``
-Working list    entries                                \-           ``insert | event_end``
-Snapshot        entries                                \-           ``event_end | snap_pop |
+List entry (8)  one entry of the working list          62 each      the insert moves or writes
+                                                                    it (``!stays[k]``)
+List flags      the working list's valid bits          8            ``insert | event_end``
+Snapshot        entries and flags                      506          ``event_end | snap_pop |
                                                                     snap_clear``
 ==============  =====================================  ===========  ============================
 
-The table macros' read registers serve pairs and read-back alike, so they
-open in the cycle after either kind of read: after a pair's read on
-``live[2]``, and after a read-back on ``tbl_read_pending[0]``. The read-back
-word then moves into ``tbl_rdata`` on ``tbl_read_pending[1]``, while the read
-registers still hold it. The parked track and the two lists were gated before
-release 1.3 and keep their gates.
+The table macros' read registers serve pairs and read-back alike, so they open
+in the cycle after either kind of read: after a pair's read on ``live[2]``,
+and after a read-back on ``tbl_read_pending[0]``. The read-back word then
+moves into ``tbl_rdata`` on ``tbl_read_pending[1]``, while the read registers
+still hold it.
+
+The parked track, the snapshot and the working list's valid bits were gated
+before release 1.3 and keep their gates. The working list had one gate for all
+its entries, which opened on every insert. Most pairs of an event rank below
+all eight entries and change none, so each entry now has a gate of its own
+that opens only when the insert writes the entry or shifts it down, the
+negation of its ``stays`` term. The compare that drives the gate ends about
+1.5 ns before the gate needs it at the slow corner, since the enable skips the
+entry's 62-bit fanout and multiplexer.
 
 Preselection and broadcast banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -569,6 +579,27 @@ which arrives 2.7 ns after the edge, and leaves 6.652 - 2.7 - 0.2 - 0.2 -
 the store flag, passes the significance cut and is the longest enable in
 logic. Consecutive stages under different gates see their clocks through
 different subtrees, so the layout adds hold repair between them.
+
+Power
+-----
+
+The block's power is that of the sustained workload: the stream of 24
+back-to-back 32-track events in the bench's workload run, at the typical
+corner, on sign-off's extraction of the final layout. The window opens when
+the bench prints ``sending 24 back-to-back events`` (154,955.7 ns) and
+closes at the ``clk`` edge that takes the stream's last candidate record,
+3,553 cycles later: the 24 events' 3,456 beats, and 97 cycles from the first
+track to its event's first beat and from the last pair to the last record.
+At 6.652 ns that edge is (26847 + 0.5) x 6.652 = 178,589.57 ns. Sign-off's
+``[power]`` window in ``signoff/balvi_vtx.toml`` holds these two times, and the
+limit on the stream's power is 330 mW.
+
+Two more windows are measured for comparison. The idle window, 20,000 to
+150,000 ns, lies inside the table load (789.6 to 154,880.8 ns), while the core
+has no event. Its configuration is ``signoff/balvi_vtx_idle.toml``, run with
+``--only power``, and it aims at 60 mW at most. The whole run, 0 to
+179,953 ns, was the power figure of releases 1.0 to 1.2
+(``signoff/balvi_vtx_whole.toml``).
 
 Size
 ----
