@@ -17,47 +17,70 @@ module vtx_top_list (
 
   localparam int DEPTH = 8;
 
-  logic [61:0]      work_entry [DEPTH];
   logic [DEPTH-1:0] work_valid;
-  logic [61:0]      next_entry [DEPTH];
   logic [DEPTH-1:0] next_valid;
   logic [DEPTH-1:0] stays;
-  logic [61:0]      snap_entry [DEPTH];
   logic [DEPTH-1:0] snap_valid;
   logic             work_clk;
   logic             snap_clk;
 
-  // An entry keeps its place when it is valid and its key is not below the new key.
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      stays[k] = !insert || (work_valid[k] && $signed(work_entry[k][61:38]) >= $signed(entry[61:38]));
-    end
-  end
+  // Load the snapshot at the event end, then pop or clear
+  vtx_clock_gate u_snap_gate (
+    .clk         (clk),
+    .enable      (event_end | snap_pop | snap_clear),
+    .test_enable (scan_en),
+    .gated_clk   (snap_clk)
+  );
 
-  // Insert and shift down
-  always_comb begin
-    if (stays[0]) begin
-      next_entry[0] = work_entry[0];
-      next_valid[0] = work_valid[0];
-    end else begin
-      next_entry[0] = entry;
-      next_valid[0] = 1'b1;
+  // Entries of the working list and the snapshot
+  // An entry keeps its place when it is valid and its key is not below the new key. Each entry has
+  // a gate of its own that opens only when an insert moves it or writes it, because most pairs of
+  // an event rank below every entry and change none.
+  for (genvar k = 0; k < DEPTH; k++) begin : g_entry
+    logic [61:0] value;
+    logic [61:0] shifted;
+    logic [61:0] next;
+    logic [61:0] snap_value;
+    logic        entry_clk;
+
+    assign stays[k] = !insert || (work_valid[k] && $signed(value[61:38]) >= $signed(entry[61:38]));
+
+    // Insert here, or shift down from the place above
+    if (k == 0) begin : g_first
+      assign shifted = entry;
+      assign next_valid[k] = stays[k] ? work_valid[k] : 1'b1;
+    end else begin : g_later
+      assign shifted = stays[k-1] ? entry : g_entry[k-1].value;
+      assign next_valid[k] = stays[k] ? work_valid[k] : (stays[k-1] | work_valid[k-1]);
     end
-    for (int k = 1; k < DEPTH; k++) begin
-      if (stays[k]) begin
-        next_entry[k] = work_entry[k];
-        next_valid[k] = work_valid[k];
-      end else if (stays[k-1]) begin
-        next_entry[k] = entry;
-        next_valid[k] = 1'b1;
-      end else begin
-        next_entry[k] = work_entry[k-1];
-        next_valid[k] = work_valid[k-1];
+    assign next = stays[k] ? value : shifted;
+
+    vtx_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!stays[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      value <= shifted;
+    end
+
+    // Take the list at the event end, else move up by one
+    if (k < DEPTH - 1) begin : g_shift
+      always_ff @(posedge snap_clk) begin
+        snap_value <= event_end ? next : g_entry[k+1].snap_value;
+      end
+    end else begin : g_last
+      always_ff @(posedge snap_clk) begin
+        if (event_end) begin
+          snap_value <= next;
+        end
       end
     end
   end
 
-  // Hold the working list
+  // Hold the valid flags of the working list
   vtx_clock_gate u_work_gate (
     .clk         (clk),
     .enable      (insert | event_end),
@@ -74,18 +97,6 @@ module vtx_top_list (
       work_valid <= next_valid;
     end
   end
-
-  always_ff @(posedge work_clk) begin
-    work_entry <= next_entry;
-  end
-
-  // Load the snapshot at the event end, then pop or clear
-  vtx_clock_gate u_snap_gate (
-    .clk         (clk),
-    .enable      (event_end | snap_pop | snap_clear),
-    .test_enable (scan_en),
-    .gated_clk   (snap_clk)
-  );
 
   always_ff @(posedge snap_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,16 +115,6 @@ module vtx_top_list (
     end
   end
 
-  always_ff @(posedge snap_clk) begin
-    if (event_end) begin
-      snap_entry <= next_entry;
-    end else begin
-      for (int k = 0; k < DEPTH - 1; k++) begin
-        snap_entry[k] <= snap_entry[k+1];
-      end
-    end
-  end
-
-  assign snap_head = {snap_valid[0], snap_entry[0]};
+  assign snap_head = {snap_valid[0], g_entry[0].snap_value};
 
 endmodule
