@@ -119,10 +119,15 @@ set trunk_fence_join 12.0
 set trunk_fence_step 8.0
 
 # Clock tree
+# A gated bank's registers spread over their lane, so leaf clusters of 60 um held about three
+# of them: 8,771 clock buffers in all, and 59 mW of clock tree on the workload's stream. Clusters of
+# 200 um fill to the fanout limit more often. A gated tree's root drives at most eight buffers,
+# which an sg13g2_buf_8 does, while the region roots stay sg13g2_buf_16.
 set cts_cluster_size 8
-set cts_cluster_diameter 60
+set cts_cluster_diameter 200
 set cts_buffer {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
 set cts_root_buffer sg13g2_buf_16
+set cts_tree_root_buffer sg13g2_buf_8
 set cts_max_skew 0.3
 set trunk_layers Metal4-Metal5
 # Buffers taken off each macro clock, ahead of its read registers, and the buffer that then

@@ -13,7 +13,7 @@ foreach {layer adjustment} $place_route_adjustment {
 source $flow_dir/../lib/clock_regions.tcl
 insert_region_roots clk $cts_root_buffer
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_root_buffer \
+clock_tree_synthesis -buf_list $cts_buffer -root_buf $cts_tree_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
   -sink_clustering_max_diameter $cts_cluster_diameter -max_skew $cts_max_skew \
   -apply_ndr none
