@@ -117,6 +117,9 @@ set trunk_fence_size {1.5 1.2}
 # in which the jog came back
 set trunk_fence_join 12.0
 set trunk_fence_step 8.0
+# A trunk port's long piece gets a fence of this half size at its far end, where the router had
+# landed the trunk one track off the pin (hclk, 1.40 um of access)
+set trunk_port_fence_half 0.25
 
 # Clock tree
 # A gated bank's registers spread over their lane, so leaf clusters of 60 um held about three

@@ -22,7 +22,7 @@ set_propagated_clock [all_clocks]
 # Clock each macro ahead of its read registers
 source $flow_dir/../lib/sram_clock.tcl
 advance_sram_clocks $cts_cluster_size $sram_clock_rounds
-isolate_sram_clocks $sram_clock_buffer
+isolate_sram_clocks $sram_clock_buffer $cts_cluster_size
 
 # Put the trunk, every clock net above the leaf buffers, on the wide rule. The walk passes
 # through the clock gates, so that the gated trees get the rule as well.

@@ -181,8 +181,10 @@ proc advance_sram_clocks_once {max_fanout round} {
 # Give each macro clock pin that the advance left on a net of the trunk a buffer of its own. A
 # net that drives buffers is above the leaves, so it must keep to the trunk's layers and widths,
 # which no wire into a macro's clock pin below the macro's obstruction can. The new buffer's net is
-# a leaf net that reaches the pin on any layer.
-proc isolate_sram_clocks {buffer_cell} {
+# a leaf net that reaches the pin on any layer. The buffer hangs one level higher, on the net that
+# feeds the trunk net's buffer, where the fanout limit allows, so that the macro keeps its lead
+# over its read registers.
+proc isolate_sram_clocks {buffer_cell max_fanout} {
   set block [ord::get_db_block]
   set isolated 0
   foreach inst [$block getInsts] {
@@ -207,7 +209,19 @@ proc isolate_sram_clocks {buffer_cell} {
       set suffix "[string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]"
       insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
         -buffer_name clkbuf_macro_$suffix -net_name clknet_macro_$suffix
-      flow_log "SRAM clock: $pin_name takes a buffer of its own on [$net getName], which drives $stages buffers"
+      set input [[$block findInst clkbuf_macro_$suffix] findITerm A]
+      set feed $net
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && ![is_macro [$driver getInst]] && [pass_through_input [$driver getInst]] ne "NULL"
+          && ![string match *lgcp* [master_name [$driver getInst]]]} {
+        set upper [[pass_through_input [$driver getInst]] getNet]
+        if {$upper ne "NULL" && [llength [$upper getITerms]] - 1 < $max_fanout} {
+          $input disconnect
+          $input connect $upper
+          set feed $upper
+        }
+      }
+      flow_log "SRAM clock: $pin_name takes a buffer of its own on [$feed getName], beside [$net getName], which drives $stages buffers"
       incr isolated
     }
   }

@@ -40,7 +40,9 @@ proc trunk_access_failures {} {
         continue
       }
       if {![dict exists $worst $owner] || $reach > [lindex [dict get $worst $owner] 0]} {
-        dict set worst $owner [list $reach $layer [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]]]
+        set far [trunk_access_far_end $segment [dict get $pins $owner]]
+        dict set worst $owner [list $reach $layer [microns [expr {($x0 + $x1) / 2}]] [microns [expr {($y0 + $y1) / 2}]] \
+          {*}$far]
       }
     }
     dict for {term piece} $worst {
@@ -48,6 +50,28 @@ proc trunk_access_failures {} {
     }
   }
   return [concat $failures [trunk_supply_failures]]
+}
+
+# End of a piece's centre line farther from a pin box, in um
+proc trunk_access_far_end {segment box} {
+  lassign $segment layer x0 y0 x1 y1
+  lassign $box bx0 by0 bx1 by1
+  set half [expr {min($x1 - $x0, $y1 - $y0) / 2.0}]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set ends [list [expr {$x0 + $half}] [expr {($y0 + $y1) / 2.0}] [expr {$x1 - $half}] [expr {($y0 + $y1) / 2.0}]]
+  } else {
+    set ends [list [expr {($x0 + $x1) / 2.0}] [expr {$y0 + $half}] [expr {($x0 + $x1) / 2.0}] [expr {$y1 - $half}]]
+  }
+  set best {}
+  set farthest -1
+  foreach {px py} $ends {
+    set distance [expr {max(0, $bx0 - $px, $px - $bx1) + max(0, $by0 - $py, $py - $by1)}]
+    if {$distance > $farthest} {
+      set farthest $distance
+      set best [list [microns $px] [microns $py]]
+    }
+  }
+  return $best
 }
 
 # Trunk wire nearer than the rule's spacing to a supply wire or via on Metal4 or Metal5, as
@@ -120,7 +144,7 @@ proc trunk_supply_failures {} {
       lassign $spot layer x y
       flow_log [format "trunk access: %s lies %.3f um from supply metal on %s at (%.2f, %.2f)" [$net getName] \
         [microns $nearest] $layer $x $y]
-      lappend failures [list $net "" [expr {$::trunk_fence_reach + 1.0}] $layer $x $y]
+      lappend failures [list $net "" [expr {$::trunk_fence_reach + 1.0}] $layer $x $y $x $y]
     }
   }
   return $failures
@@ -542,17 +566,19 @@ proc trunk_access_eco {} {
     # run, where the trunk steps round a supply via's Metal5 pad at the rule's width less than
     # its spacing. Such a piece gets a fence on its layer while its net is routed again, so that
     # the router steps through another layer or on another track.
+    # A port can't move, so the far end of its long piece gets a small fence on its layer, where the
+    # router landed the trunk off the pin's own column.
     set cells {}
     set fences {}
+    set port_fences {}
     foreach item $failures {
-      lassign $item net term reach layer x y
+      lassign $item net term reach layer x y far_x far_y
       if {$reach > $::trunk_fence_reach} {
         lappend fences [list $net $layer $x $y]
         continue
       }
       if {[string match "*BTerm*" $term]} {
-        flow_log "trunk access: [trunk_access_pin_name $term] can't move"
-        puts $out "  [trunk_access_pin_name $term] can't move"
+        lappend port_fences [list $net $layer $far_x $far_y]
         continue
       }
       set inst [$term getInst]
@@ -589,7 +615,7 @@ proc trunk_access_eco {} {
       trunk_access_mark [$inst getName] [$box yMin] $new_x [expr {$new_x + [$box xMax] - [$box xMin]}] $new_y
       lappend moves [list $inst [$box xMin] [$box yMin] [$inst getOrient] $new_x $new_y $orient $sites $rows $tracks $signals $occupants]
     }
-    if {[llength $moves] + [llength $fences] == 0} {
+    if {[llength $moves] + [llength $fences] + [llength $port_fences] == 0} {
       flow_log "trunk access: no cell can move, so the rounds end"
       break
     }
@@ -611,6 +637,16 @@ proc trunk_access_eco {} {
         puts $out "    $line"
       }
     }
+    foreach fence $port_fences {
+      lassign $fence net layer x y
+      set half $::trunk_port_fence_half
+      lappend obstructions [odb::dbObstruction_create $block [$tech findLayer $layer] [dbu [expr {$x - $half}]] \
+        [dbu [expr {$y - $half}]] [dbu [expr {$x + $half}]] [dbu [expr {$y + $half}]]]
+      set line [format "%s: port fence on %s around (%.2f, %.2f)" [$net getName] $layer $x $y]
+      flow_log "trunk access $line"
+      puts $out "    $line"
+    }
+    set fences [concat $fences $port_fences]
     global_route -start_incremental
     puts $out "  moves (cell, master, from, to, sites, rows, landing tracks x um, signal shapes beside them)"
     foreach move $moves {
