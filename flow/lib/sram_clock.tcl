@@ -191,6 +191,9 @@ proc isolate_sram_clocks {buffer_cell max_fanout} {
     if {![is_macro $inst]} {
       continue
     }
+
+    # Both ports of a two-port macro share the buffer where they share a net
+    set groups [dict create]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {![string match {[AB]_CLK} [[$iterm getMTerm] getName]] || $net eq "NULL"} {
@@ -202,14 +205,22 @@ proc isolate_sram_clocks {buffer_cell max_fanout} {
           incr stages
         }
       }
-      if {$stages == 0} {
-        continue
+      if {$stages > 0} {
+        dict lappend groups [$net getName] $iterm
       }
-      set pin_name "[$inst getName]/[[$iterm getMTerm] getName]"
-      set suffix "[string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]_[[$iterm getMTerm] getName]"
-      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin_name] \
+    }
+    dict for {net_name iterms} $groups {
+      set net [$block findNet $net_name]
+      set pin_names [lmap iterm $iterms {format "%s/%s" [$inst getName] [[$iterm getMTerm] getName]}]
+      set suffix "[string map {/ _ . _ [ _ ] _ \\ {}} [$inst getName]]"
+      set pins {}
+      foreach pin_name $pin_names {
+        lappend pins {*}[get_pins $pin_name]
+      }
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
         -buffer_name clkbuf_macro_$suffix -net_name clknet_macro_$suffix
-      set input [[$block findInst clkbuf_macro_$suffix] findITerm A]
+      set buffer [[[[lindex $iterms 0] getNet] getFirstOutput] getInst]
+      set input [$buffer findITerm A]
       set feed $net
       set driver [$net getFirstOutput]
       if {$driver ne "NULL" && ![is_macro [$driver getInst]] && [pass_through_input [$driver getInst]] ne "NULL"
@@ -221,8 +232,8 @@ proc isolate_sram_clocks {buffer_cell max_fanout} {
           set feed $upper
         }
       }
-      flow_log "SRAM clock: $pin_name takes a buffer of its own on [$feed getName], beside [$net getName], which drives $stages buffers"
-      incr isolated
+      flow_log "SRAM clock: [join $pin_names {, }] take a buffer of their own on [$feed getName], beside $net_name"
+      incr isolated [llength $iterms]
     }
   }
   flow_log "SRAM clock: $isolated macro clock pins isolated from the trunk"
