@@ -1,5 +1,5 @@
 diff --git a/doc/spec.rst b/doc/spec.rst
-index 65ff2cc..bb4c00f 100644
+index 6fcdeb1..45f3593 100644
 --- a/doc/spec.rst
 +++ b/doc/spec.rst
 @@ -143,8 +143,16 @@ rising edge of ``clk``. Framing:
@@ -71,10 +71,10 @@ index bdc6a32..0022853 100644
  
    function automatic int trig_index(logic [127:0] parked, logic [127:0] beat);
 diff --git a/rtl/vtx_presel.sv b/rtl/vtx_presel.sv
-index 18758c6..1b5189e 100644
+index cea939e..06ee28a 100644
 --- a/rtl/vtx_presel.sv
 +++ b/rtl/vtx_presel.sv
-@@ -82,6 +82,17 @@ module vtx_presel (
+@@ -83,6 +83,17 @@ module vtx_presel (
      end
    end
  
@@ -89,10 +89,10 @@ index 18758c6..1b5189e 100644
 +    end
 +  end
 +
-   always_ff @(posedge clk) begin
-     r0_data <= trk_data[111:0];
-   end
-@@ -118,7 +129,7 @@ module vtx_presel (
+   logic word_clk;
+ 
+   vtx_clock_gate u_word_gate (
+@@ -128,7 +139,7 @@ module vtx_presel (
        s1_slot  <= '0;
      end else begin
        s1_valid <= r0_valid;
@@ -101,6 +101,12 @@ index 18758c6..1b5189e 100644
        s1_last  <= r0_last;
        s1_slot  <= r0_slot;
      end
+diff --git a/signoff/pending b/signoff/pending
+index e69de29..3460e81 100644
+--- a/signoff/pending
++++ b/signoff/pending
+@@ -0,0 +1 @@
++balvi_vtx-metal:lock  the trial patch changes the locked bench (tb/balvi_vtx_tb.sv) and model (model/vtx_model_pkg.sv) in this copy of the project, so the copy differs from the locked files by design
 diff --git a/tb/balvi_vtx_tb.sv b/tb/balvi_vtx_tb.sv
 index 9d720c5..433ec2f 100644
 --- a/tb/balvi_vtx_tb.sv
