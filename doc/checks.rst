@@ -285,11 +285,20 @@ one track along in every round. The stage runs up to 8 rounds of moves,
 fences and routing (``trunk_access_rounds`` in ``flow/balvi_vtx/config.tcl``),
 and the layouts up to release 1.2 were made with 5.
 
+The router keeps the rule's spacing from signal wire, but not always from
+supply metal: in release 1.3 it put trunk wire of a gated tree 0.417 um from
+the Metal5 pad of a supply via. Each round therefore also measures every
+rule-width trunk piece on Metal4 and Metal5 against the supply wires and vias
+on its layer, and a piece nearer than 0.42 um, to the trunk check's own
+tolerance of 0.1 nm, is fenced like a jog while its net is routed again.
+
 In the release 1.1 run the first round of trunk access fenced 7 jogs and
 moved 53 cells, and the second found every trunk pin within 0.94 um (run
 record Release 1.1). On the release 1.2 layout the first round found 39
 trunk nets with access past 0.96 um, and the fifth found none, with the
-longest piece at 0.89 um (run record Release 1.2).
+longest piece at 0.89 um (run record Release 1.2). The gated trees of release
+1.3 take the trunk from 1,047 to 2,108 nets, and up to seven rounds are
+needed (run record Release 1.3).
 
 Bad copies
 ~~~~~~~~~~
@@ -892,6 +901,29 @@ stopped it with this line::
 
    resized _1619_ sg13g2_inv_1 -> sg13g2_inv_2
 
+Antenna mend
+~~~~~~~~~~~~
+
+``make metal-eco-antenna`` runs the stage on
+``flow/balvi_vtx/metal_antenna_changes.tcl``, in
+``build/balvi_vtx/metal_antenna``. The list takes the unread input
+``trk_data[127]``, whose net has no diffusion, to the input of the nearest
+spare delay cell at least 1 mm from its pin (0.1092 um2 of gate). Routed, the
+net carries about ten times the metal that the ratio of 200 allows. Every
+cluster keeps a free diode, so the stage must mend the fault: the target
+passes only if the first round reports the fault on that net, the stage ends
+with a clean antenna check, and the net holds the free spare diode nearest
+its gate (``scripts/metal_splice.py diode``). A stop, a fault on another net,
+no fault at all or another diode fails it. The target is a project check.
+
+The mend had never run before release 1.3. Global routing cured the fault on
+its own with a new diode and fill cells, and the stage then stopped because
+the base layers had changed. The free nets are now ``dont_touch`` while they
+are routed, and the detailed router skips its own antenna repair, so the
+fault is left to the spare diode. On the release 1.2 layout the net ran
+1,113 um to ``spare_051_delay_0``, read a Metal5 ratio of 701 against 200,
+and took ``spare_051_diode`` 8.2 um from its gate (run record Release 1.3).
+
 Trial change
 ~~~~~~~~~~~~
 
@@ -930,7 +962,10 @@ In sign-off and CI
 ------------------
 
 ``make project-checks`` runs the floorplan check and its two bad layouts,
-the clock, trunk and SRAM checks, the scan and reset simulations and the
+the metal-only stage's bad change list and antenna mend, the clock and trunk
+checks with the trunk check's bad copies, the SRAM check, the scan and reset
+simulations, the lockstep comparison with release 1.2 and its planted fault
+(Verification, section Lockstep comparison with release 1.2) and the
 equivalence check on the latest layout. ``make signoff`` runs the whole
 sign-off, then the project checks and the slack comparison on its output.
 ``make views`` runs the timing model check. The extraction correlation, the

@@ -1,7 +1,7 @@
 Design review
 =============
 
-Three reviews of the plan found the faults below, each with a failing case.
+Four reviews of the plan found the faults below, each with a failing case.
 The plan was changed as stated, and every finding is covered by a testbench
 run, an assertion or a flow run. Run names are the testbench's ``+test=``
 names (see Verification, section Runs).
@@ -244,3 +244,54 @@ the design work of release 1.2.
        that moved, and the trunk check passes after it.
      - Trunk check and moved-net report of the trial change (run record
        Release 1.2, section Trial change).
+
+Clock gating for power
+----------------------
+
+The plan for clock gating in release 1.3 was reviewed once, before the design
+work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - The overflow flag travels with the event's end beat, which the
+       scheduler sends with valid low after 0- and 1-track events. A bank
+       gated on the pair's valid alone never loads it, so the empty record
+       after an overflowing event carries a stale overflow bit.
+     - Every bank opens on every cause that writes it, end beats included
+       (lane stage 0 and the broadcast payload on ``valid | end``), and no
+       gated register is read under a flag that did not open its gate.
+     - Lockstep comparison with the released RTL over 33-, 0-, 40- and
+       1-track events (``make lockstep``), which fails with the end beat
+       left out of stage 0's enable (``make lockstep-fault``), and sign-off's
+       gate simulation of the bench from all ones (run record Release 1.3).
+   * - P2
+     - serious
+     - One gate at the level above a 300-flop bank's leaf buffers drives
+       about 38 of them, against the fanout limit of 8 and the 0.5 ns clock
+       transition.
+     - Each gate drives one root buffer and its bank's subtree, and the
+       enable's budget allows for the gate's earlier clock.
+     - Sign-off's electrical, clocks and slack checks (gating slack in both
+       modes), the clock check at three corners and the trunk check, which
+       fails a gate that drives registers directly (run record Release 1.3).
+   * - P3
+     - serious
+     - A power goal on the whole workload run passes once the table load
+       stops drawing, even with every enable in the stream stuck open, and
+       the stream's IR drop of 1.04% on release 1.2 is hidden by the
+       whole-run figure.
+     - Sign-off's power window is the stream, with the goal of 330 mW on
+       it, the idle window has a configuration of its own, and the
+       stream's IR drop is held to the block's 1.0%.
+     - Sign-off's power and IR checks on the stream, idle and whole-run
+       windows of the release 1.2 and 1.3 layouts (run record Release 1.3,
+       section Power).

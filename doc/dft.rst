@@ -12,7 +12,11 @@ needs a lockup latch.
 In the shift mode the tester holds ``test_mode`` and ``scan_en`` at 1 and both
 resets high. ``scan_en`` also opens every clock gate (``SCE`` of
 ``sg13g2_slgcp_1``), and ``test_mode`` passes ``rst_n`` past the reset
-synchronizer.
+synchronizer. The clock gates of release 1.3 change nothing here. A flop
+behind a gate belongs to the domain of the clock port that feeds the gate,
+and is stitched by location with the free flops of that clock. In capture
+(``scan_en`` at 0) each gate sees its functional enable, so a bank whose
+enable is low keeps its value.
 
 Chains
 ------

@@ -422,6 +422,56 @@ unknowns that a netlist would show. Sign-off's gate-level simulation starts
 the netlists from random values and from all ones, where no ``if`` can hide a
 start value, but it was not run for the figures here.
 
+Lockstep comparison with release 1.2
+------------------------------------
+
+The clock gates of release 1.3 must change no output. The equivalence step
+and sign-off's ``rtl`` check compare the release 1.3 netlist with the release
+1.3 RTL only, so ``verify/lockstep/balvi_vtx_lockstep_tb.sv`` compares the
+RTL itself with the released RTL of release 1.2. ``make lockstep`` takes
+the released RTL from commit f971c61 with ``git archive``, gives each of its
+modules the prefix ``rel_`` and runs both copies side by side on the same
+inputs. At every ``clk`` and ``hclk`` edge it compares every output port and
+stops at the first difference with ``LOCKSTEP MISMATCH``, the port and both
+values. A clone without the history of f971c61 fails the target.
+
+==================  ============================================================
+Traffic             What it covers
+==================  ============================================================
+Tables              Both tables of every lane loaded over AHB-Lite and read
+                    back, and a read of lane 4, which answers ERROR
+Event sizes         Events of 33, 0, 40 and 1 passing tracks, twice, the
+                    second time with ``cand_ready`` stalls; the overflow
+                    flag rides on the end beat after the 0- and 1-track events
+Resets              ``rst_n`` alone and ``hresetn`` alone in mid-traffic, with
+                    traffic again in the first cycles after each
+Random              60 events of random size with random stalls, AHB polling,
+                    cut writes and records outside an event
+==================  ============================================================
+
+The run ends with ``LOCKSTEP PASS`` only if records, empty records and
+records with the overflow flag were all seen. Every register of both copies
+starts from random values in two runs (``--two-state=random``) and from all
+ones in a third. The two copies start from different random values, and
+registers without a reset then show them on ``cand_data`` while
+``cand_valid`` is low and on ``ahb_hrdata`` outside a read, so those runs
+compare the data ports only where they are defined. The run from all ones
+compares every bit at every edge. ``test_mode`` is held at 1 until the first
+``rst_n`` falls, because a random start can leave the core's reset
+synchronizer low, so that the core reset never falls and the gated banks keep
+their start values through it.
+
+``make lockstep-fault`` plants the fault of review finding P1 in a copy of
+the RTL: lane stage 0's enable loses the end beat
+(``stage_enable[0] = bc_valid``). The comparison must fail, and it does at
+the 0-track event after the 33-track one::
+
+   LOCKSTEP MISMATCH at 169070.6 ns on clk: cand_data new c000000000000000, released 8000000000000000
+
+Both targets are project checks and run in CI. On this machine the three
+runs take about 65 s and the fault run 11 s, one thread each (run record
+Release 1.3).
+
 What is not checked
 -------------------
 
