@@ -1,9 +1,11 @@
 Trial late fix
 ==============
 
-This folder holds a trial of a late logic fix on the frozen RTL of releases
-1.1 and 1.2 (commit 8d25efc), carried out on the release 1.2 layout as a
-metal-only change with spare cells. The patch is not applied to the released RTL.
+This folder holds a trial of a late logic fix, carried out on the released
+layout as a metal-only change with spare cells. It was first made on release
+1.2 and is carried again on release 1.3, whose clock gates changed the
+preselection's RTL around the fix and whose nets carry other numbers. The
+patch is not applied to the released RTL.
 
 The fix changes how the preselection (``vtx_presel``) frames a record with
 ``trk_sop`` that arrives inside an open event. Release 1.1 takes such a record
@@ -63,6 +65,9 @@ File                        Change
                             ``trk_sop`` (``send_restarts``)
 ``doc/spec.rst``            The framing rules, the cut sampling and the
                             32-track limit
+``signoff/pending``         The ``lock`` row of the metal-only configuration:
+                            the copy's bench and model differ from the
+                            locked ones by design
 ==========================  =================================================
 
 The bench keeps its twelve runs, the most that the specification's limits
@@ -111,29 +116,30 @@ With the patched RTL every run passes::
    bench: 12 of 12 runs passed
 
 The reset simulation (``make reset-sim``) also passes with the patched RTL.
-The sign-off of the trial runs the bench in Verilator too (run record
-Release 1.2, section Trial change).
+The sign-off of the trial runs the bench in Verilator too (run records
+Release 1.2 and Release 1.3, section Trial change). The figures above were
+seen again on the release 1.3 RTL.
 
 Change list
 -----------
 
-The change is carried out on the release 1.2 layout by ``trial_changes.tcl``,
+The change is carried out on the release 1.3 layout by ``trial_changes.tcl``,
 written by hand. It uses cluster 050 of the spare map (specification,
 section Spare cells; Spare clusters), which lies at (70, 549) um between the
 track inputs on the west edge and the framing registers, so that only the
 net into ``s1_first`` is long.
 
 =======================================  ====================================
-Net of the release 1.2 netlist           Signal
+Net of the release 1.3 netlist           Signal
 =======================================  ====================================
-``net37837``                             ``trk_valid`` behind its input buffer
-``net37836``                             ``trk_sop`` behind its input buffer
-``net37938``                             ``trk_ready`` ahead of its output
+``net36872``                             ``trk_valid`` behind its input buffer
+``net36871``                             ``trk_sop`` behind its input buffer
+``net36973``                             ``trk_ready`` ahead of its output
                                          buffer
 ``u_presel.open_q``                      Q of ``u_presel.open_q``
 ``u_presel.r0_first``                    Q of ``u_presel.r0_first``, which
                                          drives D of ``u_presel.s1_first``
-``net32401``                             A branch of the core reset beside
+``net31806``                             A branch of the core reset beside
                                          the cluster, with six loads
 =======================================  ====================================
 
@@ -142,14 +148,14 @@ The list frees the used spare inputs from their ties, then connects:
 ==================  =========  ==============================================
 Spare cell          Pin        Net
 ==================  =========  ==============================================
-``nand_0``          A, B       ``net37837``, ``net37836``
+``nand_0``          A, B       ``net36872``, ``net36871``
 ``nand_0``          Y          new ``trial_valid_sop_n``
-``nand_1``          A, B       ``net37938``, ``u_presel.open_q``
+``nand_1``          A, B       ``net36973``, ``u_presel.open_q``
 ``nand_1``          Y          new ``trial_ready_open_n``
 ``nor_0``           A, B       ``trial_valid_sop_n``, ``trial_ready_open_n``
 ``nor_0``           Y          new ``trial_restart_d``
 ``flop``            D          ``trial_restart_d``
-``flop``            RESET_B    ``net32401``
+``flop``            RESET_B    ``net31806``
 ``mux``             A0         ``u_presel.r0_first``
 ``mux``             A1, S      the flop's Q (``spare_050_flop_scan_q``)
 ``mux``             X          new ``trial_first_or``
@@ -178,4 +184,5 @@ It copies the committed project into ``build/balvi_vtx/metal_trial``, applies
 the patch there, synthesizes the patched RTL, carries the list out on the
 release layout with the metal-only stage, signs the result off with
 ``signoff/balvi_vtx_metal.toml`` and runs the project's checks on it. The
-results are in run record Release 1.2, section Trial change.
+results are in run records Release 1.2 and Release 1.3, section Trial
+change.

@@ -3,8 +3,8 @@
 # pairs: spare_050_flop=u_presel.r0_restart
 
 # Cluster 050 lies at (55, 544) um, between the track inputs on the west edge and the framing
-# registers of the preselection. The hand-written list follows eco/trial_mapping.txt on the
-# release 1.2 netlist, whose nets carry other numbers than release 1.1's.
+# registers of the preselection. The list is written by hand for the release 1.3 netlist, whose
+# nets carry other numbers than release 1.2's.
 
 # Free the spare inputs from their ties
 foreach {role pins} {
@@ -24,10 +24,10 @@ foreach {role pins} {
 metal_net trial_valid_sop_n
 metal_net trial_ready_open_n
 metal_net trial_restart_d
-metal_connect spare_050_nand_0 A net37837
-metal_connect spare_050_nand_0 B net37836
+metal_connect spare_050_nand_0 A net36872
+metal_connect spare_050_nand_0 B net36871
 metal_connect spare_050_nand_0 Y trial_valid_sop_n
-metal_connect spare_050_nand_1 A net37938
+metal_connect spare_050_nand_1 A net36973
 metal_connect spare_050_nand_1 B u_presel.open_q
 metal_connect spare_050_nand_1 Y trial_ready_open_n
 metal_connect spare_050_nor_0 A trial_valid_sop_n
@@ -36,7 +36,7 @@ metal_connect spare_050_nor_0 Y trial_restart_d
 
 # New register r0_restart on the core reset; its Q keeps feeding the scan chain
 metal_connect spare_050_flop D trial_restart_d
-metal_connect spare_050_flop RESET_B net32401
+metal_connect spare_050_flop RESET_B net31806
 
 # First-record flag: s1_first takes r0_first | r0_restart, through the buffer for the long net
 metal_net trial_first_or
