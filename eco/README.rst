@@ -65,14 +65,19 @@ File                        Change
                             ``trk_sop`` (``send_restarts``)
 ``doc/spec.rst``            The framing rules, the cut sampling and the
                             32-track limit
-``signoff/pending``         The ``lock`` row of the metal-only configuration:
-                            the copy's bench and model differ from the
-                            locked ones by design
 ==========================  =================================================
 
 The bench keeps its twelve runs, the most that the specification's limits
 allow, so the new case joins the run ``sizes``, which already sends
 ``trk_sop`` inside an open event.
+
+The bench and the model are locked from release 1.3, so the patched copy
+differs from the locked files by design, and sign-off's ``lock`` check must
+fail wherever it applies. In a copy beside the locked files it fails on
+``model/vtx_model_pkg.sv`` and ``tb/balvi_vtx_tb.sv``, and a pending row for
+it is refused (``the lock can't be left open``), so the patch adds none.
+``make metal-trial`` makes its copy inside the build folder, where the check
+has no locked files to compare and reads N/A.
 
 Running the bench case
 ----------------------

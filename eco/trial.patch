@@ -101,12 +101,6 @@ index cea939e..06ee28a 100644
        s1_last  <= r0_last;
        s1_slot  <= r0_slot;
      end
-diff --git a/signoff/pending b/signoff/pending
-index e69de29..3460e81 100644
---- a/signoff/pending
-+++ b/signoff/pending
-@@ -0,0 +1 @@
-+balvi_vtx-metal:lock  the trial patch changes the locked bench (tb/balvi_vtx_tb.sv) and model (model/vtx_model_pkg.sv) in this copy of the project, so the copy differs from the locked files by design
 diff --git a/tb/balvi_vtx_tb.sv b/tb/balvi_vtx_tb.sv
 index 9d720c5..433ec2f 100644
 --- a/tb/balvi_vtx_tb.sv
