@@ -84,7 +84,7 @@ $(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.md5
 	cat $(BUILD_DIR)/reports/1_synth.units.rpt
 
 # Layout stages
-$(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl scripts/scan_swap.tcl $(KIT_DIR)/kit.md5))
+$(eval $(call stamp,floorplan,$(BUILD_DIR)/1_synth.v $(SETUP) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/pins_release.tcl scripts/scan_swap.tcl $(KIT_DIR)/kit.md5))
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.md5
 	$(call run_stage,2_floorplan,floorplan)
 
@@ -153,6 +153,13 @@ floorplan-faults: $(BUILD_DIR)/6_final.odb
 	  { echo "floorplan: ERROR: the check failed the placed layout, but not on signal_wires"; exit 1; }
 	@grep "^FAIL  signal_wires" $(BUILD_DIR)/reports/floorplan_fault_wires.log
 	@echo "floorplan: both bad layouts failed for their own fault"
+
+# Signal pins of a released layout for the floorplan (committed)
+PIN_RELEASE ?= 1.2
+PIN_SOURCE ?= build/release_1_2/6_final.def
+.PHONY: pin-positions
+pin-positions:
+	$(PYTHON) scripts/pin_positions.py $(PIN_SOURCE) $(FLOW_DIR)/pins_release.tcl --release $(PIN_RELEASE)
 
 # Supply feed points for sign-off's IR drop check, from the floorplan's grid (committed)
 power-sources: $(BUILD_DIR)/2_floorplan.odb

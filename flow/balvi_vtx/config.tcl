@@ -62,6 +62,11 @@ set lane_extension_north 300.0
 set lane_extension_east 460.0
 set region_util_start_max 0.66
 
+# Pins
+# The chip holds the release 1.2 abstract, so the signal pins keep its places (written by make
+# pin-positions from that release's final DEF). An empty name places them afresh.
+set frozen_pins [file join [file dirname [info script]] pins_release.tcl]
+
 # Macros
 set macro_halo 10.0
 set macro_row_gap 20.0

@@ -244,7 +244,14 @@ flow_log [format "core starts at %.1f%% of %.3f mm2 (aim %.0f%%)" [expr {100 * $
   [expr {[core_area] / 1e6}] [expr {100 * $core_util_start}]]
 
 # Pins, scan flops and the power grid
-place_block_pins
+# A release keeps the pins of the abstract that the chip holds, so the pins take the released
+# layout's places where a file of them is named.
+if {$frozen_pins ne ""} {
+  source $frozen_pins
+  flow_log "pins taken from [file tail $frozen_pins]"
+} else {
+  place_block_pins
+}
 source $flow_dir/../../scripts/scan_swap.tcl
 source $flow_dir/pdn.tcl
 
