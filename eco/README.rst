@@ -137,14 +137,14 @@ net into ``s1_first`` is long.
 =======================================  ====================================
 Net of the release 1.3 netlist           Signal
 =======================================  ====================================
-``net36872``                             ``trk_valid`` behind its input buffer
-``net36871``                             ``trk_sop`` behind its input buffer
-``net36973``                             ``trk_ready`` ahead of its output
+``net36813``                             ``trk_valid`` behind its input buffer
+``net36812``                             ``trk_sop`` behind its input buffer
+``net36914``                             ``trk_ready`` ahead of its output
                                          buffer
 ``u_presel.open_q``                      Q of ``u_presel.open_q``
 ``u_presel.r0_first``                    Q of ``u_presel.r0_first``, which
                                          drives D of ``u_presel.s1_first``
-``net31806``                             A branch of the core reset beside
+``net42170``                             A branch of the core reset 33 um from
                                          the cluster, with six loads
 =======================================  ====================================
 
@@ -153,14 +153,14 @@ The list frees the used spare inputs from their ties, then connects:
 ==================  =========  ==============================================
 Spare cell          Pin        Net
 ==================  =========  ==============================================
-``nand_0``          A, B       ``net36872``, ``net36871``
+``nand_0``          A, B       ``net36813``, ``net36812``
 ``nand_0``          Y          new ``trial_valid_sop_n``
-``nand_1``          A, B       ``net36973``, ``u_presel.open_q``
+``nand_1``          A, B       ``net36914``, ``u_presel.open_q``
 ``nand_1``          Y          new ``trial_ready_open_n``
 ``nor_0``           A, B       ``trial_valid_sop_n``, ``trial_ready_open_n``
 ``nor_0``           Y          new ``trial_restart_d``
 ``flop``            D          ``trial_restart_d``
-``flop``            RESET_B    ``net31806``
+``flop``            RESET_B    ``net42170``
 ``mux``             A0         ``u_presel.r0_first``
 ``mux``             A1, S      the flop's Q (``spare_050_flop_scan_q``)
 ``mux``             X          new ``trial_first_or``

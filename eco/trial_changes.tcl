@@ -24,10 +24,10 @@ foreach {role pins} {
 metal_net trial_valid_sop_n
 metal_net trial_ready_open_n
 metal_net trial_restart_d
-metal_connect spare_050_nand_0 A net36872
-metal_connect spare_050_nand_0 B net36871
+metal_connect spare_050_nand_0 A net36813
+metal_connect spare_050_nand_0 B net36812
 metal_connect spare_050_nand_0 Y trial_valid_sop_n
-metal_connect spare_050_nand_1 A net36973
+metal_connect spare_050_nand_1 A net36914
 metal_connect spare_050_nand_1 B u_presel.open_q
 metal_connect spare_050_nand_1 Y trial_ready_open_n
 metal_connect spare_050_nor_0 A trial_valid_sop_n
@@ -36,7 +36,7 @@ metal_connect spare_050_nor_0 Y trial_restart_d
 
 # New register r0_restart on the core reset; its Q keeps feeding the scan chain
 metal_connect spare_050_flop D trial_restart_d
-metal_connect spare_050_flop RESET_B net31806
+metal_connect spare_050_flop RESET_B net42170
 
 # First-record flag: s1_first takes r0_first | r0_restart, through the buffer for the long net
 metal_net trial_first_or
