@@ -16,16 +16,16 @@ balvi_vtx,timed_endpoints,112408
 balvi_vtx,wire_length_um,7.74811e+06
 balvi_vtx-metal,bench_event_cycles,144
 balvi_vtx-metal,bench_latency_cycles,32
-balvi_vtx-metal,cell_area_um2,3.27921e+06
+balvi_vtx-metal,cell_area_um2,3.26873e+06
 balvi_vtx-metal,core_area_um2,7.34098e+06
 balvi_vtx-metal,die_area_um2,7.46203e+06
-balvi_vtx-metal,excepted_endpoints,1154
+balvi_vtx-metal,excepted_endpoints,1155
 balvi_vtx-metal,exceptions,16
-balvi_vtx-metal,hold_slack_ns,0.07623
+balvi_vtx-metal,hold_slack_ns,0.061379
 balvi_vtx-metal,max_delays_ns,6.652
 balvi_vtx-metal,period_ns,6.652
-balvi_vtx-metal,power_mw,195.118
-balvi_vtx-metal,setup_slack_ns,0.344974
-balvi_vtx-metal,synth_cells,157521
-balvi_vtx-metal,timed_endpoints,112411
-balvi_vtx-metal,wire_length_um,7.74889e+06
+balvi_vtx-metal,power_mw,324.332
+balvi_vtx-metal,setup_slack_ns,0.279652
+balvi_vtx-metal,synth_cells,154390
+balvi_vtx-metal,timed_endpoints,112787
+balvi_vtx-metal,wire_length_um,7.94301e+06
