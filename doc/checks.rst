@@ -744,8 +744,12 @@ result, and the target fails if any row fails or has no result.
 
 On the release 1.2 views the func models and the typ and fast shift models
 passed, and the slow shift model read ``scan_out[9]`` 25.9 ps late, 0.9 ps
-over the limit on the pessimistic side, so the check fails (run record
-Release 1.2). A shift model with one arc raised by 50 ps, lowered by 10 ps,
+over the limit on the pessimistic side, so the check failed (run record
+Release 1.2). The views script had applied the late cell derate to each
+clock-to-output arc's wire part too. It now derates the cell and wire parts
+apart, as the block does, and on the release 1.3 views every model passes,
+the largest difference being 8.3 ps (slow, both modes; run record Release
+1.3). A shift model with one arc raised by 50 ps, lowered by 10 ps,
 or added on an untimed input failed the check when it was written (run
 record Release 1.2).
 
@@ -985,37 +989,41 @@ wires.
 Results
 -------
 
-The figures below come from the final layout of the release 1.2 run (run
-record Release 1.2), on sign-off's parasitics. The clock check gives:
+The figures below come from the final layout of the release 1.3 run (run
+record Release 1.3), on sign-off's parasitics. The clock check gives:
 
 ======  ======  ==================  =========  =========  ===========================
 Clock   Corner  Registers (ns)      Mean (ns)  Skew (ns)  Macro read clock lead (ns)
 ======  ======  ==================  =========  =========  ===========================
-clk     slow    1.999 to 2.233      2.121      0.233      0.278 to 0.391
-clk     typ     1.211 to 1.376      1.290      0.166      0.164 to 0.230
-clk     fast    0.809 to 0.939      0.870      0.130      0.108 to 0.152
-hclk    slow    0.676 to 0.700      0.688      0.025
-hclk    typ     0.401 to 0.422      0.410      0.021
-hclk    fast    0.261 to 0.279      0.268      0.019
+clk     slow    2.346 to 2.755      2.549      0.409      0.213 to 0.601
+clk     typ     1.385 to 1.658      1.523      0.273      0.099 to 0.342
+clk     fast    0.912 to 1.122      1.014      0.210      0.043 to 0.214
+hclk    slow    0.776 to 0.804      0.790      0.028
+hclk    typ     0.455 to 0.476      0.467      0.021
+hclk    fast    0.287 to 0.306      0.299      0.019
 ======  ======  ==================  =========  =========  ===========================
 
 =================  ================================================================
 Check              Result
 =================  ================================================================
-Clock              Passes at slow, typ and fast. ``clk`` reaches 25,817 registers,
-                   219 spare flops among them, and 16 macro clock pins, and its
-                   latest sink is a register at every corner, so its insertion
-                   delay is 2.233 ns at slow. ``hclk`` reaches 242 registers, 5
-                   spare flops among them. The 16 BIST clock pins are tied off.
-Trunk              Passes. 1,047 trunk nets are on the rule and routed on Metal4
+Clock              Passes at slow, typ and fast. ``clk`` reaches 25,816 registers,
+                   218 spare flops among them, through 208 clock gates, and 16
+                   macro clock pins, and its latest sink is a register at every
+                   corner, so its insertion delay is 2.755 ns at slow. ``hclk``
+                   reaches 249 registers, 12 spare flops among them. The 16 BIST
+                   clock pins are tied off.
+Trunk              Passes. 1,556 trunk nets are on the rule and routed on Metal4
                    and Metal5 at 0.40 um, none failing, longest pin-access piece
-                   0.89 um, least spacing 0.420 um, worst trunk slew 0.281 ns
-SRAM read paths    Passes, 398 paths, worst slack +0.346 ns
+                   0.91 um, least spacing 0.420 um, worst trunk slew 0.325 ns
+Trunk bad copies   Each of the four copies fails on its own net and fault
+SRAM read paths    Passes, 398 paths, worst slack +0.28 ns
+Antenna mend       The stage mends the planted fault with the nearest spare diode
+Lockstep           3 of 3 runs pass, and the planted fault is caught
 =================  ================================================================
 
-The flow timed the same layout on sign-off's parasitics at +0.346 ns of
-setup and +0.064 ns of hold. On release 1.1 the ``clk`` skew was 0.283,
-0.197 and 0.164 ns (run record Release 1.1).
+The flow timed the same layout on sign-off's parasitics at +0.280 ns of
+setup and +0.040 ns of hold. On release 1.2 the ``clk`` skew was 0.233,
+0.166 and 0.130 ns, with 26 clock gates (run record Release 1.2).
 
 In release 1.0 the checks timed the flow's own extraction, which gave the
 wide trunk wires about a third of sign-off's resistance. They passed the

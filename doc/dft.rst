@@ -2,7 +2,7 @@ Scan and equivalence
 ====================
 
 Every one of the 25,835 flip-flops of ``balvi_vtx`` is a mux-scan flop
-(``sg13g2_sdfrbpq_1`` or ``_2``) in the layout, and so is each of the 224
+(``sg13g2_sdfrbpq_1`` or ``_2``) in the layout, and so is each of the 230
 spare flops (``sg13g2_sdfrbp_1``, specification, section Spare cells). The RTL only carries the scan
 ports. The layout swaps each flop for its scan twin after the floorplan, with
 ``SCE`` on ``scan_en``, and stitches the chains by location after the first

@@ -612,7 +612,9 @@ reads, and gives 157,425 cells, of which 25,835 are flip-flops, with
 2.512 mm2 of standard-cell area (3.382 mm2 with the macros) and about
 37,100 cells in each lane (run record Release 1.1). Release 1.2 synthesizes
 the same netlist, and its layout adds 224 spare clusters of 17 cells (3,808
-cells, 50,803 um2, section Spare cells).
+cells, 50,803 um2, section Spare cells). Release 1.3 adds the clock gates and
+synthesizes 154,808 cells, of which 25,833 are flip-flops, and its layout
+holds 230 spare clusters (3,910 cells, 52,164 um2).
 
 ``LANES`` is 4 because four is the smallest count that meets the throughput.
 A 32-track event has 496 pairs and a beat forms at most one pair in each
