@@ -1,19 +1,19 @@
 name,figure,value
 balvi_vtx,bench_event_cycles,144
 balvi_vtx,bench_latency_cycles,32
-balvi_vtx,cell_area_um2,3.27921e+06
+balvi_vtx,cell_area_um2,3.26873e+06
 balvi_vtx,core_area_um2,7.34098e+06
 balvi_vtx,die_area_um2,7.46203e+06
-balvi_vtx,excepted_endpoints,1153
+balvi_vtx,excepted_endpoints,1154
 balvi_vtx,exceptions,16
-balvi_vtx,hold_slack_ns,0.076046
+balvi_vtx,hold_slack_ns,0.058829
 balvi_vtx,max_delays_ns,6.652
 balvi_vtx,period_ns,6.652
-balvi_vtx,power_mw,195.118
-balvi_vtx,setup_slack_ns,0.345047
-balvi_vtx,synth_cells,157413
-balvi_vtx,timed_endpoints,112408
-balvi_vtx,wire_length_um,7.74811e+06
+balvi_vtx,power_mw,324.331
+balvi_vtx,setup_slack_ns,0.279925
+balvi_vtx,synth_cells,154810
+balvi_vtx,timed_endpoints,112784
+balvi_vtx,wire_length_um,7.94088e+06
 balvi_vtx-metal,bench_event_cycles,144
 balvi_vtx-metal,bench_latency_cycles,32
 balvi_vtx-metal,cell_area_um2,3.26873e+06
