@@ -197,56 +197,84 @@ TopMetal1 straps 4 um wide at a pitch of 75.6 um, alternating ``VDD`` and
 south core edge to the north core edge, or to the notch in the southeast arm.
 
 You must feed every TopMetal1 strap at both of its ends, from your TopMetal2
-straps along the block's south and north edges and along the notch. The IR
-drop figure assumes exactly these 88 feed points on each net, two on each of
-the 44 straps, and no other. They are listed in ``signoff/power_sources.toml``,
-which ``make power-sources`` generates from the floorplan's grid. Feeding the
-straps along their length as well only lowers the drop.
+straps along the block's south and north edges and along the notch, and each
+full-height strap also where your TopMetal2 straps along the notch's south
+edge, carried on west across the block, cross it (1098.44 um above its south
+end, at the height of the notch edge). That makes 110 feed points on each
+net: the two ends of each of the 44 straps and the crossings of the 22
+full-height straps. They are listed in ``signoff/power_sources.toml``, which
+``make power-sources`` generates from the floorplan's grid, and the IR drop
+figures assume exactly these points. Feeding the straps at more crossings
+only lowers the drop. The abstract's pins are the whole TopMetal1 straps, as
+before, so only the feed points change for you. Each crossing needs a TopVia2
+array between your strap and ours, 22 more a net than release 1.2 asked for.
+
+The crossing feeds were added in release 1.3, because fed at their ends
+alone, the 2.2 mm straps of the northwest arm dropped 12.9 mV at mid-height
+on the stream of the workload (1.07% on ``VDD`` on the release 1.2 layout at
+366.7 mW), over the block's share below (run record Release 1.3, section
+Power).
 
 The static IR drop limit of 3% of the supply (36 mV) covers the block and the
 chip's grid together, because the two drops add. The block takes 1.0%
 (12 mV) of it, from the feed points to its cells, and leaves 2.0% (24 mV) to
-your grid, from the pads to the feed points.
+your grid, from the pads to the feed points. The drop is judged at the power
+of the sustained workload, the stream of 24 back-to-back 32-track events
+(specification, section Power).
 
 =====================  ===============  ===================================================
-Drop                   Budget           Measured
+Drop                   Budget           Measured on the stream
 =====================  ===============  ===================================================
-Block, ``VDD`` and     1.0% (12 mV)     0.57% (6.9 mV), whole sign-off of the closure run
-``VSS``                                 (commit 33deac7, run record Closure)
+Block, ``VDD``         1.0% (12 mV)     0.35% (4.2 mV) at 324.3 mW, release 1.3
+Block, ``VSS``         1.0% (12 mV)     0.33% (4.0 mV) at 324.3 mW, release 1.3
 Chip grid to the       2.0% (24 mV)     yours
 feed points
 =====================  ===============  ===================================================
+
+The block's power is that of its sustained workload: 24 back-to-back events
+of 32 passing tracks, each taking 144 cycles, one event a microsecond, with
+the tables loaded and ``cand_ready`` high. On release 1.3, at the typical
+corner on sign-off's extraction, the stream draws 324.3 mW, and the core
+idle while the tables load draws 26.9 mW. Budget your supply for the stream.
+Release 1.2 drew 366.7 mW on the same stream and 178.2 mW idle, because its
+pipelines took every clock edge. The figure that it handed off, 195.1 mW, was
+the mean of the whole workload run, most of which is the table load (63.4 mW
+on release 1.3). The breakdown by kind of cell and unit is in the run
+records Release 1.2 power and Release 1.3 power.
 
 Clocks and resets
 -----------------
 
 The clock trees of ``clk`` and ``hclk`` start at the block's pins. For your
 clock balancing, the table gives the late arrival at the block's registers,
-derated, on sign-off's extraction of the release 1.1 layout (run record
-Release 1.1). The arrivals count from an ideal edge at the pin, through the
+derated, on sign-off's extraction of the release 1.3 layout (run record
+Release 1.3). The arrivals count from an ideal edge at the pin, through the
 input driver that the constraints assume (``sg13g2_buf_4``), which the timing
-models leave out. The range, mean and skew are taken over the registers.
+models leave out. The range, mean and skew are taken over the registers,
+gated and free alike.
 
 ======  =========  ==================  ===========  ===========  =================
 Clock   Corner     Insertion (ns)      Mean (ns)    Skew (ns)    Registers
 ======  =========  ==================  ===========  ===========  =================
-clk     slow       2.030 to 2.313      2.153        0.283        25,598
-clk     typ        1.217 to 1.414      1.309        0.197        25,598
-clk     fast       0.807 to 0.971      0.882        0.164        25,598
-hclk    slow       0.636 to 0.654      0.646        0.018        237
-hclk    typ        0.377 to 0.395      0.387        0.018        237
-hclk    fast       0.246 to 0.263      0.255        0.017        237
+clk     slow       2.346 to 2.755      2.549        0.409        25,816
+clk     typ        1.385 to 1.658      1.523        0.273        25,816
+clk     fast       0.912 to 1.122      1.014        0.210        25,816
+hclk    slow       0.776 to 0.804      0.790        0.028        249
+hclk    typ        0.455 to 0.476      0.467        0.021        249
+hclk    fast       0.287 to 0.306      0.299        0.019        249
 ======  =========  ==================  ===========  ===========  =================
 
-``clk`` also reaches the 16 clock pins of the SRAM macros. The clock tree
-stage clocks each macro ahead of its read registers, so the macro pins are
-the earliest ``clk`` sinks (from 1.783 ns at slow, 1.082 ns at typ and
-0.727 ns at fast), and each macro read clock leads its earliest read
-register by 0.177 to 0.352 ns at slow. The latest sink at every corner is a
-register, so the top of each range is the block's insertion delay. The
-block's limits are 0.6 ns of skew among the registers of each clock and
-3.0 ns of ``clk`` insertion, at every corner (Layout checks, section Clock
-insertion and skew).
+The ``clk`` tree passes through 208 clock gates (specification, section Clock
+gating), each with its bank's subtree, and the table counts the gated
+registers with the free ones. ``clk`` also reaches the 16 clock pins of the
+SRAM macros. The clock tree stage clocks each macro ahead of its read
+registers, through a buffer of its own, so the macro pins are the earliest
+``clk`` sinks (from 1.995 ns at slow), and each macro read clock leads its
+earliest read register by 0.213 to 0.601 ns at slow. The latest sink at every
+corner is a register, so the top of each range is the block's insertion
+delay. The block's limits are 0.6 ns of skew among the registers of each
+clock and 3.0 ns of ``clk`` insertion, at every corner (Layout checks,
+section Clock insertion and skew).
 
 On sign-off's extraction the release 1.0 tree spread the ``clk`` registers
 over 0.715 ns at slow (run record Release 1.1), because its tree builder had
@@ -438,8 +466,8 @@ timing models with an unchanged abstract.
 Metal-only changes
 ~~~~~~~~~~~~~~~~~~
 
-The base layers hold 224 spare clusters (specification, section Spare
-cells). Each holds two NAND2, two NOR2, two inverters, a MUX2, an AOI21, an
+The base layers of release 1.3 hold 230 spare clusters (224 in release 1.2,
+specification, section Spare cells). Each holds two NAND2, two NOR2, two inverters, a MUX2, an AOI21, an
 OAI21, a BUF8, two delay cells, an antenna diode, a scan flop with an
 asynchronous active-low reset and three tie cells. Every gate input sits on
 a tie of its cluster and every output is free. The flop is on the clock tree
@@ -447,9 +475,9 @@ of its region and in a scan chain of its clock. Spare clusters lists every
 cluster with its place, its flop's clock and the units whose registers it
 is nearest to. It is generated from the final layout by ``make spare-map``
 and committed with the release. Every register of the block lies within
-150 um of a cluster whose flop shares its clock (135.9 um at most in release
-1.2). Five clusters near the fabric registers carry ``hclk`` flops, the rest
-``clk`` flops.
+150 um of a cluster whose flop shares its clock (134.7 um at most in release
+1.3). Twelve clusters near the fabric registers carry ``hclk`` flops, the
+rest ``clk`` flops.
 
 A change that the spares can carry stays within these limits:
 
@@ -462,6 +490,15 @@ A change that the spares can carry stays within these limits:
   8. Take a reset from a branch of the reset tree with a free load: in the
   trial the first branch chosen had eight loads, and sign-off's fanout item
   failed it.
+* Spare flops are on the free ``clk`` or ``hclk`` tree, never behind a clock
+  gate. A register that a change adds to a gated bank (specification,
+  section Clock gating) must hold its value while the bank's gate is shut.
+  Take the cluster's MUX2 as a load enable in front of the flop: S on the
+  bank's enable net (the gate's ``GATE`` input, named in Clock gate banks),
+  A0 on the flop's Q and A1 on the new data. Write the patched RTL the same
+  way, with the register on ``clk`` and an ``if`` on the bank's enable, so
+  that equivalence pairs it with the spare flop. A cluster has one MUX2, so
+  a change that also needs the MUX2 as an OR takes a second cluster.
 * The logic of one change should fit in one cluster, or in neighbouring
   clusters, because every pin further away costs wire. A new net of several
   hundred um should be driven by the cluster's BUF8.

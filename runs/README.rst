@@ -48,6 +48,13 @@ comparison                        against the flow's (generated)
 Release 1.2 nets      fa4469a     The 249 nets that sign-off's extraction reads
 that read too little              short of their wire, with their slacks
 resistance                        (generated)
+Release 1.2 power     f971c61     Sign-off's power on the stream, idle and
+                                  whole-run windows by kind of cell and unit
+                                  (generated)
+Release 1.3           79acd86     Clock gates on every pipeline bank, power on
+                                  the stream, feed points at mid-height, pins
+                                  of release 1.2; ``SIGNOFF PASS``, release 1.3
+Release 1.3 power     79acd86     The same windows on release 1.3 (generated)
 ====================  ==========  ==================================================
 
 Run table
@@ -89,8 +96,17 @@ Closure, hold pads         33deac7     Sign-off        +0.281     0         +0.0
 (``--record``)
 Release 1.1                e9fdbff     Sign-off        +0.300     0         +0.080     0         0        3.231
 (``--record``)
+Release 1.2                fa4469a     Sign-off        +0.345     0         +0.076     0         0        3.279
+(``--record``)
+Release 1.3, 60 um leaf    5f9d007     Sign-off,       +0.240     0         +0.078     0         0        not kept
+clusters (5)                           slack only
+Release 1.3 (``--record``  79acd86     Sign-off        +0.280     0         +0.059     0         0        3.269
+from a clean checkout)
 =========================  ==========  ==============  =========  ========  =========  ========  =======  =========
 
 (1) The layout-aware estimate of synthesis. (2) Synthesized, before the scan
 swap. (3) Router markers of runs A, C and D together. (4) Once the
 east-facing event-buffer macros were mirrored and put on the track grid.
+(5) The first gated layout, with the ECO stage's change to the port budgets
+not yet committed. Sign-off's slack, electrical and clock checks only, and its
+power check, which read 344.4 mW on the stream, over the limit of 330 mW.
