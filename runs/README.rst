@@ -55,6 +55,8 @@ Release 1.3           79acd86     Clock gates on every pipeline bank, power on
                                   the stream, feed points at mid-height, pins
                                   of release 1.2; ``SIGNOFF PASS``, release 1.3
 Release 1.3 power     79acd86     The same windows on release 1.3 (generated)
+Release 1.3 slack     79acd86     Sign-off's worst 100 setup and hold endpoints
+comparison                        against the flow's, within 2.6 ps (generated)
 ====================  ==========  ==================================================
 
 Run table

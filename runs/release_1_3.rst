@@ -234,7 +234,10 @@ no test was added. Coverage: 100% of lines and 99.7% of branches.
 The project's checks ran on the same layout before the sign-off, from the
 same clone (``make project-checks``, 1,502 s): every one passed, the four bad
 copies of the trunk check and the metal-only stage's two fault lists failing
-as they must. ``make slack-compare`` ran after it.
+as they must. ``make slack-compare`` ran after the sign-off: on sign-off's
+worst 100 setup and hold endpoints the flow now reads within 2.6 ps and
+1.5 ps of it (Release 1.3 slack comparison, generated), where release 1.2
+differed by 48.8 ps on one port path.
 
 ``signoff run signoff/balvi_vtx.toml --release`` started on the same layout
 from a checkout of commit 975ccc5, which holds the recorded figures. Sign-off
