@@ -134,6 +134,15 @@ Run                                    Exit  Result               Time (s)  Memo
 ``equiv`` step 2, ``3_place.odb``      0     EQUIVALENT           6         0.4 GB
 =====================================  ====  ===================  ========  ======
 
+On the release 1.3 layout (run record Release 1.3) the project's checks
+passed the same way: ``scan-sim`` on all 32 chains, step 1 in 59.8 s and step
+2 in 6.0 s. Sign-off's own ``rtl`` check, which compares the final netlist
+with the RTL directly, is not a full proof. It proves every output, clock and
+reset and 23,766 of 25,851 registers' next states, and 2,085 of its 80,310
+compare points (in the lanes' ``s12_shift``, ``s5_n`` and ``s7_pp`` among
+others) rest on 64 random runs of 20,000 cycles. The two steps above do prove
+the final netlist equal to the RTL.
+
 Earlier layouts of the same day (placed at 18:39, clock tree at 18:41) also
 passed ``scan-sim`` on ``3_place.def`` and ``4_cts.def``, and step 2 on
 ``3_place.odb``. The bad inputs below were made from that placement, and each
