@@ -972,7 +972,13 @@ simulations, the lockstep comparison with release 1.2 and its planted fault
 (Verification, section Lockstep comparison with release 1.2) and the
 equivalence check on the latest layout. ``make signoff`` runs the whole
 sign-off, then the project checks and the slack comparison on its output.
-``make views`` runs the timing model check. The extraction correlation, the
+Note that sign-off's ``rtl`` check is not a full proof of the final netlist
+against the RTL: on release 1.3, 2,085 of its 80,310 compare points (in the
+lanes' ``s12_shift``, ``s5_n`` and ``s7_pp`` among others) rest on 20,000
+random cycles. The project's equivalence check proves the synthesized
+netlist equal to the RTL and the final netlist equal to the synthesized one
+(Scan and equivalence). ``make views`` runs the timing model check. The
+extraction correlation, the
 clock check on the LEF's resistance, the margin analyses, the chip-top trial,
 the spare map and the metal-only targets are run by hand.
 
