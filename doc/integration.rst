@@ -530,12 +530,14 @@ Make such a change in this order:
    naming the used spares and ``EQUIV_PAIRS`` pairing the used spare flop
    with the new register (``SPARE=REGISTER``).
 
-``make metal-trial`` does all of this for the trial change of release 1.2
-(``eco/``), in a copy of the committed project. The trial adds one register
+``make metal-trial`` does all of this for the trial change (``eco/``), in a
+copy of the committed project, on the release layout. The trial adds one register
 to the preselection and changes the condition that marks a record as the
 first of its event. It used one spare flop, two NAND2, a NOR2, the MUX2 and
 the BUF8 of cluster 050, and passed every project check and sign-off with
-the metal-only configuration (run record Release 1.2, section Trial change).
+the metal-only configuration on the release 1.2 layout and again on the
+release 1.3 layout (run records Release 1.2 and Release 1.3, section Trial
+change).
 The first sign-off of a configuration must run with ``--record``, which
 writes its row to ``runs/signoff.csv``; without that row the ``record``
 check fails.
