@@ -228,8 +228,10 @@ random part covers 2,085 of 80,310 compare points, in the lanes' ``s12_shift``,
 with three survivors, all in ``vtx_cdc``: ``tbl_req`` never reset and the
 ``tbl_write`` case match stuck at 1, both as in release 1.2, and
 ``count_ack_seen`` inverted in the logic of ``event_snapshot``, which is new
-with this draw and was not analysed. The bench is locked in this release, so
-no test was added. Coverage: 100% of lines and 99.7% of branches.
+with this draw. It takes the counter snapshot a few cycles early, in the
+handshake's return phase, and the bench reads the counters only once the
+traffic has drained, when both snapshots agree. The bench is locked in this
+release, so no test was added. Coverage: 100% of lines and 99.7% of branches.
 
 The project's checks ran on the same layout before the sign-off, from the
 same clone (``make project-checks``, 1,502 s): every one passed, the four bad
@@ -394,3 +396,7 @@ Open
   1.1's (run record Release 1.1).
 * The stream's power is 1.7% under its limit, so a later change that adds
   logic or clock buffers to the lanes has little room.
+* Both ``[[retimed]]`` groups stay listed. Whether the ``rtl`` check still
+  needs them with the gated stages was not tried.
+* The new mutant survivor needs a bench run that reads the counters during
+  traffic, which the locked bench cannot take in this release.
