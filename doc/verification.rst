@@ -376,6 +376,19 @@ held during writes,                        macro's read register, which no pair
                                            own access).
 =========================================  ========================================
 
+The clock gates of release 1.3 changed the RTL and so the draw. Its record run
+caught 29 of 30 mutants over all modules and 18 of 20 in the control logic
+(run record Release 1.3). Two survivors are release 1.2's in ``vtx_cdc``
+(``tbl_req`` never reset, and the ``tbl_write`` case match stuck at 1, which
+acts as the grant's idle load above). The third, ``count_ack_seen`` inverted
+in the logic of ``event_snapshot`` in ``vtx_cdc``, is new with this draw. It
+loads the counter snapshot in the handshake's return phase, while the fabric's
+acknowledge is still high, rather than once it has fallen, so the snapshot is
+a few ``clk`` cycles older. The bench reads the counters only once the traffic
+has drained, when both snapshots hold the same counts. A test that reads the
+counters during traffic would catch it, but the bench is locked in release
+1.3, so none could be added.
+
 Reset simulation
 ----------------
 
@@ -421,19 +434,6 @@ unknown condition takes its ``else`` arm in RTL simulation, so RTL hides some
 unknowns that a netlist would show. Sign-off's gate-level simulation starts
 the netlists from random values and from all ones, where no ``if`` can hide a
 start value, but it was not run for the figures here.
-
-The clock gates of release 1.3 changed the RTL and so the draw. Its record
-run caught 29 of 30 mutants over all modules and 18 of 20 in the control
-logic (run record Release 1.3). Two survivors are release 1.2's in
-``vtx_cdc`` (``tbl_req`` never reset, and the ``tbl_write`` case match stuck
-at 1, which acts as the grant's idle load above). The third, ``count_ack_seen`` inverted in the logic of ``event_snapshot`` in
-``vtx_cdc``, is new with this draw. It loads the counter snapshot in the
-handshake's return phase, while the fabric's acknowledge is still high,
-rather than once it has fallen, so the snapshot is a few ``clk`` cycles
-older. The bench reads the counters only once the traffic has drained, when
-both snapshots hold the same counts. A test that reads the counters during
-traffic would catch it, but the bench is locked in release 1.3, so none
-could be added.
 
 Lockstep comparison with release 1.2
 ------------------------------------
