@@ -241,10 +241,14 @@ worst 100 setup and hold endpoints the flow now reads within 2.6 ps and
 1.5 ps of it (Release 1.3 slack comparison, generated), where release 1.2
 differed by 48.8 ps on one port path.
 
-``signoff run signoff/balvi_vtx.toml --release`` started on the same layout
-from a checkout of commit 975ccc5, which holds the recorded figures. Sign-off
-refuses ``--record`` and ``--release`` in one run, so the two ran one after
-the other. Its verdict had not come at this commit.
+``signoff run signoff/balvi_vtx.toml --release`` then ran on the same layout
+from a checkout of commit 975ccc5, which holds the recorded figures, in
+3,281 s. Sign-off refuses ``--record`` and ``--release`` in one run, so the
+two ran one after the other::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS balvi_vtx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Timing models
 -------------
@@ -379,7 +383,6 @@ Open
 
 * The density rules fail on every layer without fill, and they stay off in
   ``make signoff`` (section Density rules).
-* The ``--release`` run had not ended at this commit.
 * CI was not timed alone on a clean clone for release 1.3. It now also runs
   the lockstep comparison (about 90 s), the antenna mend (341 s) and two more
   bad copies of the trunk check, side by side with the other project checks.
