@@ -14,7 +14,8 @@ cycle.
 The layout of release 1.3 was built from a clean checkout of commit 79acd86
 into an empty build folder with ``LAYOUT_THREADS=8``, and signed off there
 with ``--record``. The commits after it add the trial change list, the
-records and the documents, none of them an input of the layout.
+records and the documents, none of them an input of the layout. Release
+1.3 is commit cff471d, tagged ``v1.3``, which records the ``--release`` run.
 
 Clock gating
 ------------
