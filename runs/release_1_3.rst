@@ -371,24 +371,24 @@ equivalence step with ``spare_050_flop`` paired with ``u_presel.r0_restart``
 CI
 --
 
-CI was not run alone on a clean clone for release 1.3, because the machine
-ran the release's sign-off runs until the end of the work. Its targets grew
-by the lockstep comparison and its fault (about 90 s on one thread), the
-antenna mend (341 s) and two more bad copies of the trunk check, all of which
-run side by side with the other project checks after the flow. CI's own run
-at the landing of commit bc764e4 took 1,448 s, within the 30-minute aim;
-the time of release 1.3's CI is open.
+``.ci/run`` on a clean clone of commit 84c5feb, with ``env -i`` and an empty
+home folder, alone on the machine, passed in 1,713 s (28.6 minutes), within
+the 30-minute aim::
+
+   ci: function checks ended at 07:21:13
+   ci: layout ended at 07:27:42
+   ci: early sign-off ended at 07:37:59
+   ci: routed sign-off checks ended at 07:41:38
+
+Its project checks now also run the lockstep comparison and its fault, the
+antenna mend and two more bad copies of the trunk check, side by side with
+the others.
 
 Open
 ----
 
 * The density rules fail on every layer without fill, and they stay off in
   ``make signoff`` (section Density rules).
-* CI was not timed alone on a clean clone for release 1.3. It now also runs
-  the lockstep comparison (about 90 s), the antenna mend (341 s) and two more
-  bad copies of the trunk check, side by side with the other project checks.
-  The last time it ran alone, at the landing of commit bc764e4, it took
-  1,448 s.
 * The margin analyses (LEF resistance, PDK Liberty 0.1.4), the slack
   comparison's causes beyond the port budgets, and the chip-top trial were
   not run again on the release 1.3 layout.
