@@ -805,3 +805,65 @@ Spare area over the standard-cell area          1% to 2%
 ==============================================  ===================
 
 The floorplan check measures both on the final layout.
+
+Fill
+----
+
+The kit's density rules hold every layer between a minimum and a maximum
+share of metal or active area, over the whole block and in every window of
+800 x 800 um stepped by 400 um. The block fills every layer that it owns up to
+those bounds. TopMetal2 is the chip's, so the block draws nothing on it, and
+the notch is filled by the chip with the link receiver.
+
+==========  ===========  ============  ==============  ===========================
+Layer       Global       Window        Fill shape      Grid (x by y)
+==========  ===========  ============  ==============  ===========================
+Activ       35% to 55%   25% to 65%    2.0 x 2.0 um    5.0 um, on alternate sites
+GatPoly     15% or more  \-            2.0 x 1.0 um    5.0 um, on the other sites
+Metal1      35% to 60%   25% to 75%    4.58 x 1.58 um  5.0 x 2.0 um
+Metal2      35% to 60%   25% to 75%    2.58 x 4.58 um  3.0 x 5.0 um
+Metal3      35% to 60%   25% to 75%    4.58 x 2.58 um  5.0 x 3.0 um
+Metal4      35% to 60%   25% to 75%    1.58 x 4.58 um  2.5 x 5.0 um
+Metal5      35% to 60%   25% to 75%    4.58 x 1.58 um  5.0 x 2.5 um
+TopMetal1   25% to 70%   \-            8.0 x 8.0 um    11.0 um
+==========  ===========  ============  ==============  ===========================
+
+Each metal layer's grid of boxes is laid over the free area of that layer,
+which is the block's area less every drawn shape grown by the fill spacing
+(0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1). Every piece of a box
+that falls in the free area is kept if it is at least 1.0 um wide (5.0 um on
+TopMetal1), and a piece nearer than the spacing to another is dropped. Boxes
+are long in the layer's routing direction, and the grids are anchored at the
+block's origin, so the same layout always gets the same fill. Activ and
+GatPoly fill are whole boxes that lie entirely in the free area, 3.0 um
+from each other. In open ground the grids draw 53% (TopMetal1) to 79%
+(Metal2) of metal, but open ground is rare in the routed block, and the
+densest window of any layer stays far under its maximum (run record Release
+1.4).
+
+The fill keeps out of these places:
+
+* the notch and a strip of 2.0 um inside the block's outline and the notch
+  edges, so that the chip's shapes beside the block keep their spacing;
+* on Activ and GatPoly, every cell's outline (filler and tap cells and
+  spares included) grown by 1.2 um, which keeps the fill 1.0 um from the
+  cells' NWell and 1.1 um from their gates and contacts;
+* on Activ, GatPoly and Metal1 to Metal4, each SRAM macro grown by 1.0 um,
+  because the macros draw their own shapes on those layers;
+* every pin and every supply wire, at the same spacing as any other shape.
+
+The clock trunk nets keep their spacing of 0.42 um to fill as to any other
+metal, since the fill spacing on Metal4 and Metal5 equals the trunk rule's
+spacing. Nothing extra is kept clear round the spare clusters. The fill is
+drawn in the GDS only, after the final layout, so a metal-only change is
+routed without it and the fill is drawn again on the changed layout. Because
+the grids are fixed, the new fill differs from the old only where the
+changed wires run, and the base-layer fill does not change at all.
+
+The fill stage also draws the block's area, the L, as its placement boundary
+in the GDS, and the kit's density rules measure each layer over that
+boundary. The fill is floating metal. Its effect on timing is measured on a
+copy of the final database in which every fill shape is tied to ``VSS``,
+which overstates its capacitance, so that setup is judged on the pessimistic
+side and hold both with that copy and with sign-off's extraction without
+fill, between which floating fill lies.
