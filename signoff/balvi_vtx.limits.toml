@@ -116,3 +116,7 @@ max = 7462100
 [[goal]]
 figure = "power_mw"
 max = 330
+
+# A filled block: the kit's density rules on the block's own GDS fill
+[decks]
+density = true
