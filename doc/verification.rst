@@ -42,7 +42,8 @@ Part                 Job
 ``vtx_ahb_master``   AHB-Lite master with overlapped address and data phases,
                      a second slave on the bus that holds ``ahb_hready`` low
                      in its own data phases, and a monitor of the slave's
-                     responses
+                     responses. It keeps the time of the edge that ends each
+                     data phase, at which the answer is taken
 ``balvi_vtx_tb``     Clocks, resets, track generator and driver, the two port
                      monitors, register and table access, and the runs
 ===================  ==========================================================
@@ -99,6 +100,12 @@ AHB-Lite                               ERROR takes two cycles, IDLE and BUSY
 Counters                               ``EVENTS``, ``GEOM_REJECTS`` and
                                        ``STATUS`` match the bench's own counts
                                        once the traffic has drained
+Counter reads during traffic           A read of ``EVENTS`` returns a count
+                                       that the core held at some time in the
+                                       16 ``hclk`` cycles before the edge that
+                                       ends the read, and a read of
+                                       ``GEOM_REJECTS`` lies within the bounds
+                                       of the same window (below)
 Watchdog                               A run fails after 200,000 ``clk``
                                        cycles
 =====================================  ========================================
@@ -106,6 +113,24 @@ Watchdog                               A run fails after 200,000 ``clk``
 A run ends with ``BENCH PASS`` only when every check has passed. A failed check
 prints ``BENCH FAIL`` with the time and the event, and after 20 failures the
 run stops.
+
+Counter reads during traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The interface guide (sections GEOM_REJECTS and EVENTS, and Outcomes where
+requests meet) says that a read returns the core's count of at most 16
+``hclk`` cycles earlier, and the specification (section Status) says the
+same. Neither names the point at which the fabric takes its copy, so a read
+during traffic has no single right value, and the bench checks the window.
+It keeps the core's counts over time: ``EVENTS`` rises at the ``clk`` edge
+at which an event's ``cand_last`` record is accepted and falls to 0 when
+``rst_n`` asserts. ``GEOM_REJECTS`` lies at least at the rejects of the
+finished events, with the fewest that their allowed outcomes give, and at
+most at the rejects of every event whose ``trk_eop`` was accepted, with the
+most. A read of ``EVENTS`` passes when its value is one that the count held
+at some time from 16 ``hclk`` cycles before the edge that ends the read's
+data phase up to that edge. A read of ``GEOM_REJECTS`` passes when its value
+lies between the lowest bound and the highest bound of that window.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -169,7 +194,12 @@ Run                 What it does
                     geometry rejects, tracks with ``d0`` of -32768, records
                     outside an event, and ``trk_sop`` inside an open event
 ``mixed``           60 events of 0 to 36 tracks back to back, with the latency
-                    limit on each
+                    limit on each. While they run, ``EVENTS`` and
+                    ``GEOM_REJECTS`` are read in turn over AHB-Lite, eight
+                    back-to-back reads at a time, each checked as a counter
+                    read during traffic, and the reads of ``EVENTS`` must see
+                    at least 30 different counts. The reads take no random
+                    numbers, so the events are those of the run without them
 ``reset_core``      ``rst_n`` alone in mid-traffic under back-pressure, a table
                     write and a cut write during the reset, a table write in
                     the first ``hclk`` cycle after release, then traffic. Then
@@ -177,10 +207,18 @@ Run                 What it does
                     which must end with ERROR and change nothing. Then ``rst_n``
                     with ``test_mode`` at 1 while ``cand_ready`` holds a
                     record, released between two ``clk`` edges, and traffic.
-                    Last, with ``clk`` at 200 ns, the ``clk`` edges from the
+                    Then, with ``clk`` at 200 ns, the ``clk`` edges from the
                     release of ``rst_n`` to ``trk_ready`` with ``test_mode`` at
                     0 and at 1, which must differ by the two edges of the
-                    release chain
+                    release chain. Last, eight times: three events, a read of
+                    ``EVENTS`` that must return their count, ``rst_n`` held
+                    for 20 ``hclk`` cycles and released one eighth of an
+                    ``hclk`` cycle later each time, and 64 back-to-back reads
+                    of ``EVENTS`` and ``GEOM_REJECTS`` that start about three
+                    ``hclk`` cycles before the release, each checked as a
+                    counter read. The core counted nothing in their windows,
+                    so every read must return 0, also while the core comes up
+                    and the fabric takes its first copy
 ``reset_fabric``    ``hresetn`` alone in mid-traffic: at most two events finish
                     while ``run`` is 0, and the register reset values and the
                     reset cuts take effect. A write and reads start in the
@@ -259,6 +297,34 @@ Events that wait for the credit show a latency of 36 cycles against the
 estimate, which puts the design's credit path at 8 cycles, 4 more than the
 bench assumes.
 
+The counter reads of ``mixed`` and ``reset_core`` were added for release 1.4.
+With them every run passes on the release 1.3 RTL in the sign-off run
+``--only bench,coverage -j 1`` and with ``make bench``, on commit 8213120 with
+the bench changes not yet committed (run record Release 1.4). Sign-off's
+figures are unchanged, ``event_cycles`` 144 and ``latency_cycles`` 32, and
+the twelve runs took 10.9 s of Verilator's time together, against the 40 s
+that sign-off allows. The times follow the machine's load, which was high:
+``workload``, unchanged, took 1.47 s in that run and 0.90 s in an earlier
+one, and the committed bench took 7.8 s together on the same machine. The
+``workload`` run prints the same lines at the same times in both simulators as
+it did before, with 27,052 ``clk`` and 7,211 ``hclk`` cycles, so the stream
+window of the power check is unchanged. Only ``mixed`` and ``reset_core``
+print new lines:
+
+==================  ============================================================
+Run                 Counter reads
+==================  ============================================================
+``mixed``           1,040 reads while the events ran. ``EVENTS`` took all 60
+                    counts, 159 reads returned a count behind the core's, and
+                    the oldest value read was 8.4 ``hclk`` cycles old, against
+                    the limit of 16. The run now ends at ``clk`` cycle 11,963
+                    rather than 11,952, because the last reads finish after the
+                    last event
+``reset_core``      512 reads around the eight releases, every one 0. The run
+                    now ends at ``clk`` cycle 18,148 in Verilator (11,970
+                    before) and 18,219 in the four-state simulator (12,083)
+==================  ============================================================
+
 Coverage
 --------
 
@@ -292,6 +358,11 @@ passes ``rst_n``
 ``vtx_cdc``: ``resync`` seen while     ``reset_fabric``, ``hresetn`` during a
 the core still serves a request        table read with ``clk`` at 40 ns
 =====================================  ========================================
+
+With the counter reads of release 1.4 on the release 1.3 RTL, the sign-off
+run ``--only bench,coverage -j 1`` measured 886 of 886 lines (100%) and 349
+of 350 branches (99.7%), the one branch below missing (run record Release
+1.4).
 
 One branch stays uncovered: the saturation of ``GEOM_REJECTS`` at
 0xFFFFFFFF (``vtx_merge``). It needs 2^32 geometry rejects, about 10^9
@@ -384,10 +455,40 @@ acts as the grant's idle load above). The third, ``count_ack_seen`` inverted
 in the logic of ``event_snapshot`` in ``vtx_cdc``, is new with this draw. It
 loads the counter snapshot in the handshake's return phase, while the fabric's
 acknowledge is still high, rather than once it has fallen, so the snapshot is
-a few ``clk`` cycles older. The bench reads the counters only once the traffic
-has drained, when both snapshots hold the same counts. A test that reads the
-counters during traffic would catch it, but the bench is locked in release
-1.3, so none could be added.
+older (by one ``clk`` cycle in steady state, as shown below). The bench then read the counters only once the
+traffic had drained, when both snapshots hold the same counts, and it was
+locked in release 1.3, so no test could be added.
+
+Release 1.4 adds the counter reads of ``mixed`` and ``reset_core``. A copy of
+the RTL with this mutation written into ``vtx_cdc`` (``event_snapshot``
+loaded while ``count_request`` is 0 and ``count_ack_seen`` is 1) shows why
+the reads during traffic alone do not catch it. In steady state the mutant
+loads the snapshot in every cycle of the return phase, and the last of them
+is one ``clk`` cycle before the cycle in which the design loads it, so its
+snapshot is at most one ``clk`` cycle older. ``mixed`` passes on that copy in the
+four-state simulator: its oldest value read is 8.6 ``hclk`` cycles old
+against 8.4 on the design, both within the 16 ``hclk`` cycles that the
+interface allows. The interface defines no snapshot point, so no read during
+traffic may fail it. The mutant does break the interface after a core reset.
+The snapshot registers have no reset, and the design loads them with the
+cleared counts while ``rst_n`` holds the handshake in its first phase, but
+the mutant keeps the count from before the reset. When the fabric sees the
+core's first request in the same ``hclk`` cycle as ``core_ready``, it copies
+that old count, and reads return it for a few ``hclk`` cycles although the
+core has counted nothing for more than 16 ``hclk`` cycles. ``reset_core``
+fails on the copy: 12 reads of ``EVENTS`` after four of its eight releases
+return 3, the count from before the reset. The copy was then discarded.
+
+The sign-off run ``--only mutants -j 3`` on commit 8213120 with the bench
+changes not yet committed, seed 1, caught 29 of 30 mutants over all modules
+(96.7%) and 19 of 20 in the control logic (95%) (run record Release 1.4).
+The mutant ``count_ack_seen`` inverted in the logic of ``event_snapshot``
+is now caught, by ``reset_core``. The same check with the committed bench,
+on the same machine, gave release 1.3's figures again: 29 of 30 and 18 of
+20, with the same three survivors. Two survivors are left, both release
+1.2's in ``vtx_cdc`` and both explained in the table above: ``tbl_req``
+never reset, and the case match of the grant's idle state stuck at 1 in the
+logic of ``tbl_write``.
 
 Reset simulation
 ----------------
@@ -491,6 +592,10 @@ What is not checked
 * That ``trk_ready`` is independent of ``trk_valid``.
 * The saturation of ``GEOM_REJECTS`` and the wrap of ``EVENTS``, which need
   2^32 rejects or events.
+* The point at which the fabric copies the counters, which neither the
+  interface guide nor the specification defines. Counter reads are held to
+  the 16 ``hclk`` cycles that the interface allows, so a copy up to that old
+  passes, such as one taken a ``clk`` cycle early.
 * Scan. The bench holds ``scan_en`` and ``scan_in`` at 0, and uses
   ``test_mode`` only around core resets.
 * The crossings at clock ratios other than the nominal one and those of the

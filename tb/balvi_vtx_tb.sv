@@ -290,6 +290,20 @@ module balvi_vtx_tb;
     send_records(records, gap_percent);
   endtask
 
+  // The core's counts over time, for counter reads during traffic (see check_counter_read). From its time on, each
+  // entry holds the events whose cand_last was accepted since rst_n, and bounds on the geometry rejects: those of
+  // the finished events, with the fewest of their alternatives, and those of every event whose trk_eop was accepted,
+  // with the most.
+  typedef struct {
+    realtime at;
+    int events;
+    longint geometry_low;
+    longint geometry_high;
+  } core_counts_t;
+
+  core_counts_t counts_history[$];
+  longint geometry_accepted = 0;
+
   // Track port monitor: framing and expected records
 
   ExpectedEvent expected[$];
@@ -347,6 +361,13 @@ module balvi_vtx_tb;
     expected.push_back(event_item);
     events_pushed++;
     frame_open = 0;
+    begin
+      int most = 0;
+      for (int a = 0; a < event_item.alternatives; a++)
+        most = (event_item.geometry[a] > most) ? event_item.geometry[a] : most;
+      geometry_accepted += most;
+    end
+    note_counts();
   endfunction
 
   function automatic void accept_record(logic [127:0] record, bit sop, bit eop, longint eop_period);
@@ -405,6 +426,15 @@ module balvi_vtx_tb;
   logic [63:0] held_data;
   logic held_last;
   bit reset_seen = 0;
+
+  function automatic void note_counts();
+    core_counts_t point;
+    point.at = $realtime;
+    point.events = events_done;
+    point.geometry_low = geometry_low;
+    point.geometry_high = geometry_accepted;
+    counts_history.push_back(point);
+  endfunction
 
   function automatic void first_record(ExpectedEvent event_item, longint period);
     int beats = beat_count(event_item.tracks, LANES);
@@ -484,6 +514,7 @@ module balvi_vtx_tb;
       geometry_low += low;
       geometry_high += high;
       events_done++;
+      note_counts();
       last_accept_period = period + 1;
       accept_periods.push_back(period + 1);
       void'(expected.pop_front());
@@ -715,6 +746,108 @@ module balvi_vtx_tb;
              records_done);
   endtask
 
+  // Counter reads while events run. The interface guide (sections GEOM_REJECTS and EVENTS, and Outcomes where
+  // requests meet) defines no snapshot point: a read returns the core's count of at most 16 hclk cycles earlier.
+  // A read of EVENTS must therefore return a count that the core held at some time in the 16 hclk cycles before
+  // the edge that ended the read's data phase, and a read of GEOM_REJECTS must lie within the bounds of that window.
+  localparam int COUNTER_AGE_HCLK = 16;
+
+  int counter_reads = 0;
+  int counter_reads_behind = 0;
+  int counter_values_seen = 0;
+  logic [31:0] counter_last_events = '1;
+  real counter_oldest_hclk = 0.0;
+
+  function automatic string count_list(int values[$]);
+    string text = "";
+    foreach (values[k])
+      text = {text, (k == 0) ? "" : ", ", $sformatf("%0d", values[k])};
+    return text;
+  endfunction
+
+  function automatic void check_counter_read(logic [15:0] address, logic [31:0] value, bit error, realtime at);
+    realtime start = at - real'(COUNTER_AGE_HCLK) * HCLK_PERIOD_NS * 1ns;
+    int first = 0;
+    int last = 0;
+    int values[$];
+    longint low;
+    longint high;
+    bit found = 0;
+    string name = (address == REG_EVENTS) ? "EVENTS" : "GEOM_REJECTS";
+    if (error) begin
+      fail($sformatf("read of %s at %0t answered ERROR", name, at));
+      return;
+    end
+    foreach (counts_history[k]) begin
+      if (counts_history[k].at <= start)
+        first = k;
+      if (counts_history[k].at <= at)
+        last = k;
+    end
+    low = counts_history[first].geometry_low;
+    high = counts_history[first].geometry_high;
+    for (int k = first; k <= last; k++) begin
+      values.push_back(counts_history[k].events);
+      low = (counts_history[k].geometry_low < low) ? counts_history[k].geometry_low : low;
+      high = (counts_history[k].geometry_high > high) ? counts_history[k].geometry_high : high;
+    end
+    counter_reads++;
+
+    if (address == REG_GEOM_REJECTS) begin
+      if ($isunknown(value) || value < low || value > high)
+        fail($sformatf("GEOM_REJECTS reads %0d at %0t, outside %0d to %0d, the core's bounds in the %0d hclk %s",
+                       value, at, low, high, COUNTER_AGE_HCLK, "cycles before"));
+      return;
+    end
+
+    foreach (values[k])
+      found |= value === 32'(values[k]);
+    if (!found) begin
+      fail($sformatf("EVENTS reads %0d at %0t, but the core counted %s in the %0d hclk cycles before", value, at,
+                     count_list(values), COUNTER_AGE_HCLK));
+      return;
+    end
+
+    // The age of the value: from the time the core's count moved on from it to the read
+    if (value !== 32'(counts_history[last].events)) begin
+      counter_reads_behind++;
+      for (int k = last; k > first; k--) begin
+        if (counts_history[k - 1].events == value && counts_history[k].events != value) begin
+          real age = (at - counts_history[k].at) / (HCLK_PERIOD_NS * 1ns);
+          counter_oldest_hclk = (age > counter_oldest_hclk) ? age : counter_oldest_hclk;
+          break;
+        end
+      end
+    end
+    if (value !== counter_last_events)
+      counter_values_seen++;
+    counter_last_events = value;
+  endfunction
+
+  // Reads of EVENTS and GEOM_REJECTS in turn, back to back, each checked against the core's counts
+  task automatic read_counters(int count);
+    logic [15:0] addresses[$];
+    for (int k = 0; k < count; k++) begin
+      addresses.push_back((k % 2 == 0) ? REG_EVENTS : REG_GEOM_REJECTS);
+      u_ahb.add_read(addresses[k]);
+    end
+    ahb_run();
+    if (u_ahb.aborted) begin
+      fail("counter reads cut off by hresetn");
+      return;
+    end
+    foreach (addresses[k])
+      check_counter_read(addresses[k], u_ahb.read_data[k], u_ahb.error[k], u_ahb.end_time[k]);
+  endtask
+
+  function automatic void clear_counter_figures();
+    counter_reads = 0;
+    counter_reads_behind = 0;
+    counter_values_seen = 0;
+    counter_last_events = '1;
+    counter_oldest_hclk = 0.0;
+  endfunction
+
   // Resets
 
   task automatic assert_core_reset();
@@ -724,6 +857,8 @@ module balvi_vtx_tb;
     events_done = 0;
     geometry_low = 0;
     geometry_high = 0;
+    geometry_accepted = 0;
+    note_counts();
     last_beat_period = 0;
     last_accept_period = -1000;
   endtask
@@ -973,11 +1108,32 @@ module balvi_vtx_tb;
     latency_checks = 1;
     latency_logging = 1;
     $display("[%0t] 60 events of mixed sizes back to back", $realtime);
-    for (int e = 0; e < 60; e++) begin
-      int size = chance(20) ? int'(random_range(0, 3)) : (chance(20) ? int'(random_range(30, 36)) : int'(random_range(4, 29)));
-      send_event(size, chance(30) ? int'(random_range(1, 3)) : 0);
+    $display("[%0t] EVENTS and GEOM_REJECTS read back to back while the events run", $realtime);
+    clear_counter_figures();
+    begin
+      bit drained = 0;
+      fork
+        begin
+          for (int e = 0; e < 60; e++) begin
+            int size = chance(20) ? int'(random_range(0, 3)) : (chance(20) ? int'(random_range(30, 36)) : int'(random_range(4, 29)));
+            send_event(size, chance(30) ? int'(random_range(1, 3)) : 0);
+          end
+          wait_drained();
+          drained = 1;
+        end
+
+        // The reads take no random numbers, so the events are those of the run without them
+        while (events_done < 60 && !drained)
+          read_counters(8);
+      join
     end
-    wait_drained();
+    $display("[%0t] %0d counter reads while the events ran: EVENTS took %0d values, %0d reads were behind the %s",
+             $realtime, counter_reads, counter_values_seen, counter_reads_behind,
+             $sformatf("core's count, the oldest value %0.1f hclk cycles old (limit %0d)", counter_oldest_hclk,
+                       COUNTER_AGE_HCLK));
+    if (counter_values_seen < 30)
+      fail($sformatf("EVENTS took %0d values while 60 events ran, so the reads missed most of the traffic",
+                     counter_values_seen));
     begin
       int worst = -1000;
       foreach (latency_log[k])
@@ -1125,6 +1281,37 @@ module balvi_vtx_tb;
       test_mode = 1'b0;
       period_ns = nominal_ns;
     end
+    for (int e = 0; e < 4; e++)
+      send_event(int'(random_range(2, 32)), int'(random_range(0, 4)));
+    check_counters();
+
+    // rst_n clears the core's counters, so once it has been low for more than 16 hclk cycles every read must return 0
+    // until an event ends, also while the core comes up after the release and the fabric takes its first copy.
+    // Events before each reset leave counts that the core no longer holds, and the release moves by an eighth of an
+    // hclk cycle each time.
+    $display("[%0t] counter reads across eight releases of rst_n, after events", $realtime);
+    clear_counter_figures();
+    for (int k = 0; k < 8; k++) begin
+      for (int e = 0; e < 3; e++)
+        send_event(int'(random_range(8, 32)), 2);
+      wait_drained();
+      u_ahb.wait_edge(COUNTER_AGE_HCLK);
+      reg_check(REG_EVENTS, 32'(events_done), "EVENTS before rst_n");
+      assert_core_reset();
+      u_ahb.wait_edge(COUNTER_AGE_HCLK + 4);
+      fork
+        begin
+          u_ahb.wait_edge(4);
+          #(real'(k) * HCLK_PERIOD_NS / 8.0 * 1ns);
+          rst_n = 1'b1;
+          traffic_stop = 0;
+        end
+        read_counters(64);
+      join
+      wait_trk_ready();
+    end
+    $display("[%0t] %0d counter reads around the releases, each against the counts of the %0d hclk cycles before it",
+             $realtime, counter_reads, COUNTER_AGE_HCLK);
     for (int e = 0; e < 4; e++)
       send_event(int'(random_range(2, 32)), int'(random_range(0, 4)));
     check_counters();
@@ -1562,6 +1749,7 @@ module balvi_vtx_tb;
       trig_written[entry] = 0;
       cosh_written[entry] = 0;
     end
+    note_counts();
     start_up();
     case (test_name)
       "workload":       test_workload();

@@ -36,6 +36,7 @@ module vtx_ahb_master (
   transfer_t transfers[$];
   logic [31:0] read_data[$];
   bit error[$];
+  realtime end_time[$];  // the hclk edge that ended each transfer's data phase, where its answer was sampled
   bit aborted;
   int wait_cycles_total = 0;
 
@@ -148,9 +149,11 @@ module vtx_ahb_master (
     int other_left = 0;
     read_data.delete();
     error.delete();
+    end_time.delete();
     foreach (transfers[k]) begin
       read_data.push_back('0);
       error.push_back(0);
+      end_time.push_back(0.0);
     end
     aborted = 0;
     if (transfers.size() > 0)
@@ -177,6 +180,7 @@ module vtx_ahb_master (
         if (in_data >= 0) begin
           read_data[in_data] = rdata_sample;
           error[in_data] = resp_sample;
+          end_time[in_data] = $realtime;
         end
         in_data = (issued < transfers.size()) ? issued : -1;
         if (in_data >= 0)
