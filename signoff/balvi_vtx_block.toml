@@ -81,9 +81,5 @@ reason = "the slave treats every transfer as single and unprotected, and NONSEQ 
 
 # Registers that synthesis rebuilt; the equivalence check proves the synthesized netlist equal to the RTL
 [[retimed]]
-registers = ["g_lane*.u_lane.s27_negative", "g_lane*.u_lane.u_sign_to_scale.*"]
-reason = "synthesis rebuilt the delay line of the key's sign, whose registers no longer match the RTL's one by one; the equivalence check proves the synthesized netlist equal to the RTL"
-
-[[retimed]]
 registers = ["u_presel.u_reciprocal.*"]
 reason = "synthesis rebuilt the reciprocal's saturation flags and last quotient stage, which feed the event buffer's pT field; the equivalence check proves the synthesized netlist equal to the RTL"
