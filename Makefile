@@ -33,10 +33,10 @@ LOGS := $(BUILD_DIR)/logs
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 SETUP := $(FLOW_DIR)/config.tcl $(FLOW_DIR)/setup.tcl $(FLOW_DIR)/wire_rc.tcl $(FLOW_LIB) $(LAYOUT_HOOKS) tools/tools.mk
 
-.PHONY: all kit synth floorplan place cts route eco finish views picture check-floorplan signoff early project-checks ci power-sources clean FORCE
+.PHONY: all kit synth floorplan place cts route eco finish fill views picture check-floorplan signoff early project-checks ci power-sources clean FORCE
 .DELETE_ON_ERROR:
 
-all: finish
+all: fill
 
 kit: $(KIT_DIR)/kit.md5
 synth: $(BUILD_DIR)/1_synth.v
@@ -46,6 +46,7 @@ cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_route.odb
 eco: $(BUILD_DIR)/5_eco.odb
 finish: $(BUILD_DIR)/6_final.gds
+fill: $(BUILD_DIR)/7_fill.gds
 
 # Content stamps: a stage reruns when the sum of its inputs changes, not their dates
 define stamp
@@ -117,6 +118,36 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
 	$(KLAYOUT) -zz -rd def=$(BUILD_DIR)/6_final.def -rd out=$@ -rd lefs="$(MERGE_LEFS)" -rd gds="$(MERGE_GDS)" \
 	  -rd tech=$(PLATFORM_DIR)/sg13g2.lyt -r scripts/merge_gds.py > $(LOGS)/6_gds.log 2>&1 || (tail -20 $(LOGS)/6_gds.log; exit 1)
 
+# Fill the final layout's GDS, and list the metal fill for the checks and the timing copy
+FILL_PYTHON ?= $(or $(PYTHON_EXE),python3)
+FILL_THREADS ?= $(LAYOUT_THREADS)
+$(eval $(call stamp,fill,$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.odb $(FLOW_DIR)/fill.json scripts/fill.py scripts/clock_wires.tcl))
+$(BUILD_DIR)/7_fill.gds $(BUILD_DIR)/7_fill_shapes.txt &: $(STAMPS)/fill.md5
+	@mkdir -p $(LOGS) $(BUILD_DIR)/reports
+	@echo "stage 7_fill started"
+	@set -o pipefail; start=$$(date +%s); \
+	FILL_SOURCE=$(BUILD_DIR)/6_final.odb CLOCK_WIRES=$(BUILD_DIR)/7_clock_wires.txt \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(LOGS)/7_clock_wires.log scripts/clock_wires.tcl | sed -n '/^\[fill\]/p' && \
+	FILL_THREADS=$(FILL_THREADS) $(FILL_PYTHON) scripts/fill.py $(BUILD_DIR)/6_final.gds $(FLOW_DIR)/fill.json $(BUILD_DIR)/7_clock_wires.txt \
+	  $(BUILD_DIR)/7_fill.gds $(BUILD_DIR)/reports/7_fill.density.rpt $(BUILD_DIR)/7_fill_shapes.txt 2>&1 | tee $(LOGS)/7_fill.log; \
+	status=$$?; echo "stage 7_fill took $$(( $$(date +%s) - start )) s, exit $$status" | tee -a $(LOGS)/times.txt; exit $$status
+
+# See the fill stage fail its density bounds on Metal2 when no piece may be narrower than 5 um
+FILL_FAULT_DIR ?= $(BUILD_DIR)/fill_fault
+.PHONY: fill-fault
+fill-fault: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_fill.gds
+	@rm -rf $(FILL_FAULT_DIR); mkdir -p $(FILL_FAULT_DIR)
+	@$(FILL_PYTHON) -c 'import json, sys; settings = json.load(open(sys.argv[1])); settings["metal"]["Metal2"]["min_width"] = 5.0; \
+	  json.dump(settings, open(sys.argv[2], "w"), indent=1)' $(FLOW_DIR)/fill.json $(FILL_FAULT_DIR)/fill.json
+	@echo "[fill] filling Metal2 with pieces of 5 um at least in $(FILL_FAULT_DIR)"
+	@if FILL_LAYERS=Metal2 FILL_THREADS=1 $(FILL_PYTHON) scripts/fill.py $(BUILD_DIR)/6_final.gds $(FILL_FAULT_DIR)/fill.json \
+	  $(BUILD_DIR)/7_clock_wires.txt $(FILL_FAULT_DIR)/7_fill.gds $(FILL_FAULT_DIR)/density.rpt $(FILL_FAULT_DIR)/shapes.txt \
+	  > $(FILL_FAULT_DIR)/fill.log 2>&1; then echo "[fill] ERROR: the stage passed a thin Metal2 fill"; exit 1; fi
+	@grep -q "^FAIL  Metal2 global density" $(FILL_FAULT_DIR)/density.rpt || \
+	  { tail -5 $(FILL_FAULT_DIR)/fill.log; echo "[fill] ERROR: the stage failed, but not on Metal2's density"; exit 1; }
+	@grep "^FAIL" $(FILL_FAULT_DIR)/density.rpt
+	@echo "[fill] the stage failed the thin Metal2 fill on its density, as it must"
+
 # Floorplan, spare and scan check on the final layout
 PLACED_DEF ?= $(BUILD_DIR)/3_place.def
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
@@ -177,7 +208,8 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-project-checks: check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim \
+PROJECT_FILL_CHECKS ?= fill-fault
+project-checks: $(PROJECT_FILL_CHECKS) check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim \
   lockstep lockstep-fault equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off
@@ -200,7 +232,7 @@ ci-function:
 ci-layout:
 	$(MAKE) finish
 	@echo "ci: layout ended at $$(date +%T)"
-	$(MAKE) -j 5 ci-checks
+	$(MAKE) -j 5 ci-checks TRUNK_FILL= PROJECT_FILL_CHECKS=
 
 ci-checks: ci-early ci-routed project-checks
 

@@ -10,7 +10,7 @@ layout = "balvi_vtx"
 [files]
 synth = "build/$layout/1_synth.v"
 def = "build/$layout/6_final.def"
-gds = "build/$layout/6_final.gds"
+gds = "build/$layout/7_fill.gds"
 
 # Modes
 [[mode]]
