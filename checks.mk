@@ -53,7 +53,11 @@ clock-report: $(CHECK_SPEFS)
 	  | sed -n '/^\[clock\]/p' || status=1; \
 	exit $$status
 
-trunk-report: $(CHECK_SPEFS)
+# The final layout's fill, which lies in the GDS alone, is checked against the trunk too
+TRUNK_FILL ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(BUILD_DIR)/7_fill_shapes.txt)
+export TRUNK_FILL
+
+trunk-report: $(CHECK_SPEFS) $(TRUNK_FILL)
 	$(call run_check,trunk_report,trunk)
 
 # Make each bad copy of the routed layout and require the trunk check to fail it for its own
@@ -67,14 +71,15 @@ trunk-report: $(CHECK_SPEFS)
 # reads.
 TRUNK_FAULTS ?= $(BUILD_DIR)/trunk_faults
 
-trunk-faults: $(CHECK_SPEFS)
-	@set -o pipefail; for fault in unruled gate_output gate_registers crowded; do \
+trunk-faults: $(CHECK_SPEFS) $(TRUNK_FILL)
+	@set -o pipefail; for fault in unruled gate_output gate_registers crowded $(if $(TRUNK_FILL),fill_close); do \
 	  folder=$(TRUNK_FAULTS)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	  echo "[trunk] making the $$fault copy in $$folder"; \
 	  TRUNK_FAULT=$$fault FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$$folder/$(notdir $(CHECK_DB)) \
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/fault.log scripts/trunk_faults.tcl | sed -n '/^\[fault\]/p' || exit 1; \
 	  for spef in $(abspath $(CHECK_SPEFS)); do ln -sf $$spef $$folder/ || exit 1; done; \
-	  if CHECK_DB=$$folder/$(notdir $(CHECK_DB)) CHECK_REPORTS=$$folder \
+	  fill=$(TRUNK_FILL); if [ $$fault = fill_close ]; then fill=$$folder/fill_shapes.txt; fi; \
+	  if TRUNK_FILL=$$fill CHECK_DB=$$folder/$(notdir $(CHECK_DB)) CHECK_REPORTS=$$folder \
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/trunk_report.log scripts/trunk_report.tcl | sed -n '/^\[trunk\]/p'; then \
 	    echo "[trunk] ERROR: the check passed the $$fault copy"; exit 1; fi; \
 	  report=$$folder/$(CHECK_STAGE).trunk.rpt; \
@@ -83,7 +88,8 @@ trunk-faults: $(CHECK_SPEFS)
 	    sed -n '/^result: FAIL/,$$p' $$report | grep -qF "gate output $$net drives" \
 	      || { echo "[trunk] ERROR: the check did not fail the gate output $$net of the $$fault copy"; exit 1; }; \
 	    echo "[trunk] the check failed the gate output $$net of the $$fault copy, as it must"; continue; fi; \
-	  case "$$fault" in unruled|gate_output) counter=rule; note="rule none";; crowded) counter=spacing; note="um from";; esac; \
+	  case "$$fault" in unruled|gate_output) counter=rule; note="rule none";; crowded) counter=spacing; note="um from";; \
+	    fill_close) counter=spacing; note="um from Metal4 fill";; esac; \
 	  grep -q "^summary: .*$$counter [1-9]" $$report || { echo "[trunk] ERROR: the check failed the $$fault copy without a $$counter fault"; exit 1; }; \
 	  FAULT_ROW_NET="$$net" awk '$$3 == ENVIRON["FAULT_ROW_NET"] && $$NF == "FAIL" { getline; print; exit }' $$report | grep -q "$$note" \
 	    || { echo "[trunk] ERROR: the check did not fail $$net of the $$fault copy on $$counter"; exit 1; }; \

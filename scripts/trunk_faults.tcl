@@ -181,8 +181,40 @@ switch $fault {
     puts [format "\[fault\] put a Metal4 wire 0.20 um wide and 2 um long %.2f um beside %s at (%.2f, %.2f)" \
       [microns $gap] $name [microns $x1] [microns $middle]]
   }
+  fill_close {
+    # Add a Metal4 fill square 0.30 um beside the first long vertical Metal4 piece of one
+    # trunk net to a copy of the fill shapes
+    set name [expr {[info exists ::env(FAULT_NET)] ? $::env(FAULT_NET) : "clknet_3_1__f_hclk"}]
+    set gap [dbu [expr {[info exists ::env(FAULT_GAP)] ? $::env(FAULT_GAP) : 0.30}]]
+    set net [trunk_net $name]
+    set target ""
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin [$net getWire]
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getName] eq "Metal4" && [$shape getDY] > [dbu 10.0]} {
+        set target [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        break
+      }
+    }
+    if {$target eq ""} {
+      puts "\[fault\] ERROR: $name has no vertical Metal4 piece of 10 um"
+      exit 1
+    }
+    lassign $target x0 y0 x1 y1
+    set middle [expr {($y0 + $y1) / 2}]
+    set fill_x0 [expr {$x1 + $gap}]
+    set good [open $::env(TRUNK_FILL)]
+    set bad [open [file join [file dirname $fault_db] fill_shapes.txt] w]
+    fcopy $good $bad
+    close $good
+    puts $bad "Metal4 $fill_x0 [expr {$middle - [dbu 0.5]}] [expr {$fill_x0 + [dbu 1.0]}] [expr {$middle + [dbu 0.5]}]"
+    close $bad
+    puts [format "\[fault\] added a Metal4 fill square of 1 um %.2f um beside %s at (%.2f, %.2f)" \
+      [microns $gap] $name [microns $x1] [microns $middle]]
+  }
   default {
-    puts "\[fault\] ERROR: fault '$fault' is none of unruled, gate_output, gate_registers and crowded"
+    puts "\[fault\] ERROR: fault '$fault' is none of unruled, gate_output, gate_registers, crowded and fill_close"
     exit 1
   }
 }

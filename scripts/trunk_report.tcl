@@ -338,6 +338,38 @@ if {$routed} {
   puts "\[trunk\] spacing: $compared shapes on [join $trunk_layer_names /] compared in [expr {([clock milliseconds] - $start) / 1000.0}] s"
 }
 
+# Compare the GDS fill too, which the database does not hold
+set fill_file [expr {[info exists ::env(TRUNK_FILL)] ? $::env(TRUNK_FILL) : ""}]
+set fill_compared 0
+if {$routed && $fill_file ne ""} {
+  if {![file exists $fill_file]} {
+    fail "fill shapes $fill_file are missing"
+  } else {
+    set start [clock milliseconds]
+    set stream [open $fill_file]
+    set fill_read 0
+    while {[gets $stream line] >= 0} {
+      if {[llength $line] != 5 || ![string is integer -strict [lindex $line 1]]} {
+        fail "unreadable fill line '$line' in $fill_file"
+        break
+      }
+      incr fill_read
+      lassign $line layer x0 y0 x1 y1
+      if {$layer in $trunk_layer_names} {
+        compare_shape $layer $x0 $y0 $x1 $y1 -1 "fill"
+        incr fill_compared
+      }
+    }
+    close $stream
+    if {$fill_compared == 0} {
+      fail "no fill on [join $trunk_layer_names /] among the $fill_read shapes of $fill_file"
+    }
+    puts "\[trunk\] fill: $fill_compared of $fill_read shapes on [join $trunk_layer_names /] compared in [expr {([clock milliseconds] - $start) / 1000.0}] s"
+  }
+} elseif {$routed} {
+  puts "\[trunk\] fill: none given, so spacing to fill is not checked"
+}
+
 # Worst slew at the pins of a net, rise and fall
 proc net_slew {net} {
   set worst 0.0
@@ -367,6 +399,11 @@ if {$routed} {
     [join $access_layer_names /] $access_max]
   puts $out [format "spacing: searched up to %.2f um from the rule's wire, shown as '>%.2f' where nothing is nearer" \
     $spacing_search $spacing_search]
+  if {$fill_file eq ""} {
+    puts $out "fill: none given"
+  } else {
+    puts $out "fill: $fill_compared shapes on [join $trunk_layer_names /] from $fill_file"
+  }
 } else {
   puts $out "the stage is not routed, so only the rule assignment and the slew are checked"
 }
