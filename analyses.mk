@@ -108,3 +108,22 @@ POWER_TITLE ?= Power of release 1.2
 power-table:
 	$(PYTHON) scripts/power_table.py --title "$(POWER_TITLE)" --output $(POWER_TABLE) \
 	  --command "make power-table POWER_RUNS_DIR=$(POWER_RUNS_DIR)" $(POWER_RUNS)
+
+# Timing with fill
+# The fill lies in the GDS alone, so sign-off's extraction does not see it. A copy of the final
+# database carries the metal fill as grounded shapes of VSS, and both sign-off's slack check and
+# the clock and SRAM path checks time that copy on its own extraction.
+FILLED_DIR ?= build/$(DESIGN)_filled
+FILLED_OUT ?= build/signoff/$(DESIGN)_filled
+.PHONY: fill-database fill-timing
+fill-database: $(FILLED_DIR)/6_final.odb
+$(FILLED_DIR)/6_final.odb: $(BUILD_DIR)/7_fill_shapes.txt $(BUILD_DIR)/6_final.odb scripts/fill_database.tcl
+	@mkdir -p $(FILLED_DIR)
+	ln -sfn $(abspath $(BUILD_DIR))/1_synth.v $(FILLED_DIR)/1_synth.v
+	ln -sfn $(abspath $(BUILD_DIR))/7_fill.gds $(FILLED_DIR)/7_fill.gds
+	@set -o pipefail; FILL_SOURCE=$(BUILD_DIR)/6_final.odb FILL_SHAPES=$(BUILD_DIR)/7_fill_shapes.txt FILL_DB=$@ \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(FILLED_DIR)/fill_database.log scripts/fill_database.tcl | sed -n '/^\[fill\]/p'
+
+fill-timing: $(FILLED_DIR)/6_final.odb
+	signoff run signoff/$(DESIGN).toml -D layout=$(notdir $(FILLED_DIR)) --only slack -j $(SIGNOFF_JOBS) --out $(FILLED_OUT)
+	$(MAKE) clock-report sram-paths CHECK_DB=$(FILLED_DIR)/6_final.odb CHECK_REPORTS=$(FILLED_DIR)/reports TRUNK_FILL=
