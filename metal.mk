@@ -4,6 +4,7 @@ METAL_START ?= $(BUILD_DIR)
 METAL_CHANGES ?=
 METAL_DIR ?=
 METAL_THREADS ?= 4
+METAL_FILL ?= 1
 METAL_FAULT_DIR ?= $(BUILD_DIR)/metal_fault
 METAL_FAULT_CHANGES ?= $(FLOW_DIR)/metal_bad_changes.tcl
 METAL_FAULT_REASON ?= resized
@@ -54,12 +55,18 @@ metal-eco:
 	@$(MAKE) --no-print-directory -o $(METAL_OUT)/6_final.odb $(METAL_OUT)/6_final.gds BUILD_DIR=$(METAL_OUT)
 	@rm -f $(METAL_SCRATCH)/routed.def $(METAL_SCRATCH)/patched.def
 	@echo "metal: wrote $(METAL_OUT)/6_final.odb, .def, .v, .sdc and .gds"
+ifeq ($(METAL_FILL),1)
+	@[ -f $(METAL_START)/7_fill.gds ] || { echo "[metal] ERROR: the released layout $(METAL_START) has no fill"; exit 1; }
+	@$(MAKE) --no-print-directory -o $(METAL_OUT)/6_final.odb -o $(METAL_OUT)/6_final.gds $(METAL_OUT)/7_fill.gds BUILD_DIR=$(METAL_OUT)
+	@$(FILL_PYTHON) scripts/fill_compare.py --release $(METAL_START)/7_fill.gds --changed $(METAL_OUT)/7_fill.gds \
+	  --settings $(FLOW_DIR)/fill.json --report $(METAL_OUT)/reports/metal_eco.fill.rpt
+endif
 
 # Refuse a bad change list
 metal-eco-fault:
 	@rm -rf $(METAL_FAULT_DIR); mkdir -p $(METAL_FAULT_DIR)
 	@echo "[metal] running $(METAL_FAULT_CHANGES) in $(METAL_FAULT_DIR)"
-	@if $(MAKE) --no-print-directory metal-eco METAL_DIR=$(METAL_FAULT_DIR) METAL_CHANGES=$(METAL_FAULT_CHANGES) \
+	@if $(MAKE) --no-print-directory metal-eco METAL_DIR=$(METAL_FAULT_DIR) METAL_CHANGES=$(METAL_FAULT_CHANGES) METAL_FILL=0 \
 	  > $(METAL_FAULT_DIR)/fault.log 2>&1; then \
 	  echo "[metal] ERROR: the stage took $(METAL_FAULT_CHANGES)"; exit 1; fi
 	@if ! grep -q "ERROR: the base layers changed by the change list: $(METAL_FAULT_REASON) " $(METAL_FAULT_DIR)/fault.log; then \
@@ -76,7 +83,7 @@ metal-eco-antenna:
 	@rm -rf $(METAL_ANTENNA_DIR); mkdir -p $(METAL_ANTENNA_DIR)
 	@echo "[metal] running $(METAL_ANTENNA_CHANGES) in $(METAL_ANTENNA_DIR)"
 	@start=$$(date +%s); status=0; \
-	$(MAKE) --no-print-directory metal-eco METAL_DIR=$(METAL_ANTENNA_DIR) METAL_CHANGES=$(METAL_ANTENNA_CHANGES) \
+	$(MAKE) --no-print-directory metal-eco METAL_DIR=$(METAL_ANTENNA_DIR) METAL_CHANGES=$(METAL_ANTENNA_CHANGES) METAL_FILL=0 \
 	  > $(METAL_ANTENNA_DIR)/antenna.log 2>&1 || status=1; \
 	echo "[metal] the stage took $$(( $$(date +%s) - start )) s"; \
 	grep -E "^\[(flow|metal)\] .*(antenna fault|antenna check|diode|ERROR)" $(METAL_ANTENNA_DIR)/antenna.log; \
@@ -102,19 +109,19 @@ TRIAL_SPARES ?= $(shell sed -n 's/^# spares: //p' $(TRIAL_CHANGES))
 TRIAL_PAIRS ?= $(shell sed -n 's/^# pairs: //p' $(TRIAL_CHANGES))
 TRIAL_JOBS ?= 8
 TRIAL_MAKE = $(MAKE) --no-print-directory -C $(TRIAL_COPY) BUILD_DIR=build/trial KIT_DIR=build/kit
-TRIAL_TAKEN = -o build/trial/6_final.odb -o build/trial/6_final.gds
+TRIAL_TAKEN = -o build/trial/6_final.odb -o build/trial/6_final.gds -o build/trial/7_fill.gds -o build/trial/7_fill_shapes.txt
 .PHONY: metal-trial metal-trial-copy metal-trial-layout metal-trial-signoff metal-trial-checks
 
 metal-trial: metal-trial-layout
 	$(MAKE) --no-print-directory metal-trial-signoff metal-trial-checks
 
-metal-trial-copy: $(BUILD_DIR)/6_final.gds
+metal-trial-copy: $(BUILD_DIR)/7_fill.gds
 	@[ -n "$(TRIAL_SPARES)" ] || { echo "[metal] ERROR: $(TRIAL_CHANGES) names no spare cells"; exit 1; }
 	rm -rf $(TRIAL_COPY)
 	mkdir -p $(TRIAL_COPY)/build/release
 	git archive HEAD | tar -x -C $(TRIAL_COPY)
 	cd $(TRIAL_COPY) && git apply --verbose $(TRIAL_PATCH)
-	cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_synth.sdc $(TRIAL_COPY)/build/release/
+	cp $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/1_synth.sdc $(BUILD_DIR)/7_fill.gds $(TRIAL_COPY)/build/release/
 	$(TRIAL_MAKE) synth
 
 metal-trial-layout: metal-trial-copy
