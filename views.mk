@@ -20,7 +20,7 @@ endef
 # Parasitics at each corner, timing models, constraints and the abstract, then the model check
 # and the trunk report of the released layout. Both checks run even if one fails, so that every
 # view is written.
-views: $(BUILD_DIR)/6_final.gds
+views: $(BUILD_DIR)/7_fill.gds
 	@mkdir -p $(VIEWS) $(LOGS)
 	@echo "views: extracting the corners"
 	@RC_DEF=$(BUILD_DIR)/6_final.def RC_PREFIX=$(VIEWS)/$(DESIGN) $(OPENROAD) -no_init -no_splash -exit -threads $(VIEW_THREADS) \
@@ -29,7 +29,7 @@ views: $(BUILD_DIR)/6_final.gds
 	$(foreach mode,$(VIEW_MODES),$(call view_step,VIEW_STEP=sdc VIEW_MODE=$(mode),views_sdc_$(mode)))
 	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(call view_step,VIEW_MODE=$(mode) VIEW_CORNER=$(corner),views_$(mode)_$(corner))))
 	$(PYTHON) scripts/abstract_lef.py $(BUILD_DIR)/reports/views_abstract_tool.lef $(BUILD_DIR)/6_final.def $(VIEWS)/$(DESIGN).lef
-	cp $(BUILD_DIR)/6_final.gds $(VIEWS)/$(DESIGN).gds
+	cp $(BUILD_DIR)/7_fill.gds $(VIEWS)/$(DESIGN).gds
 	cp $(BUILD_DIR)/6_final.v $(VIEWS)/$(DESIGN).v
 	@status=0; \
 	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) views-compare || status=1; \
