@@ -821,9 +821,9 @@ Layer       Global       Window        Fill shape      Grid (x by y)
 Activ       35% to 55%   25% to 65%    2.0 x 2.0 um    5.0 um, on alternate sites
 GatPoly     15% or more  \-            2.0 x 1.0 um    5.0 um, on the other sites
 Metal1      35% to 60%   25% to 75%    4.58 x 1.58 um  5.0 x 2.0 um
-Metal2      35% to 60%   25% to 75%    2.58 x 4.58 um  3.0 x 5.0 um
-Metal3      35% to 60%   25% to 75%    4.58 x 2.58 um  5.0 x 3.0 um
-Metal4      35% to 60%   25% to 75%    1.58 x 4.58 um  2.5 x 5.0 um
+Metal2      35% to 60%   25% to 75%    4.58 x 4.58 um  5.0 x 5.0 um
+Metal3      35% to 60%   25% to 75%    4.58 x 4.58 um  5.0 x 5.0 um
+Metal4      35% to 60%   25% to 75%    2.58 x 4.58 um  3.0 x 5.0 um
 Metal5      35% to 60%   25% to 75%    4.58 x 1.58 um  5.0 x 2.5 um
 TopMetal1   25% to 70%   \-            8.0 x 8.0 um    11.0 um
 ==========  ===========  ============  ==============  ===========================
@@ -836,8 +836,8 @@ TopMetal1), and a piece nearer than the spacing to another is dropped. Boxes
 are long in the layer's routing direction, and the grids are anchored at the
 block's origin, so the same layout always gets the same fill. Activ and
 GatPoly fill are whole boxes that lie entirely in the free area, 3.0 um
-from each other. In open ground the grids draw 53% (TopMetal1) to 79%
-(Metal2) of metal, but open ground is rare in the routed block, and the
+from each other. In open ground the grids draw 53% (TopMetal1) to 84%
+(Metal2 and Metal3) of metal, but open ground is rare in the routed block, and the
 densest window of any layer stays far under its maximum (run record Release
 1.4).
 
@@ -850,7 +850,17 @@ The fill keeps out of these places:
   cells' NWell and 1.1 um from their gates and contacts;
 * on Activ, GatPoly and Metal1 to Metal4, each SRAM macro grown by 1.0 um,
   because the macros draw their own shapes on those layers;
-* every pin and every supply wire, at the same spacing as any other shape.
+* every pin and every supply wire, at the same spacing as any other shape;
+* on Metal1 to TopMetal1, every wire of a clock net grown by 1.0 um on its
+  own layer, and its footprint on the layers just above and below it.
+
+The clock keep-out holds the clock insertion delay under its limit. With fill
+at 0.42 um from the clock wires and grounded, the ``clk`` insertion at the
+slow corner grew from 2.755 to 3.127 ns, over the limit of 3.0 ns, while the
+data paths kept their slack. With the keep-out it is 2.9 ns (run record
+Release 1.4). The clock nets are the ones that need it because every one of
+them lies on the path of every register's clock, where the data nets each
+carry one path with slack to spare.
 
 The clock trunk nets keep their spacing of 0.42 um to fill as to any other
 metal, since the fill spacing on Metal4 and Metal5 equals the trunk rule's
