@@ -250,6 +250,16 @@ this part. Nothing is searched beyond 1.0 um, and a net with nothing nearer
 is shown as ``>1.00``. The tapered pieces over the pins are pin-access
 pieces and are not held to the rule's spacing.
 
+The fill lies in the GDS alone, so the check also reads the fill stage's list
+of metal fill shapes (``7_fill_shapes.txt``, or ``TRUNK_FILL``) when it checks
+the final layout, and measures the trunk wire's spacing to each fill shape
+on Metal4 and Metal5 in the same way. A missing or unreadable list fails the
+check, and so does a list with no fill on those layers. CI builds no fill and
+runs the check with ``TRUNK_FILL`` empty, which the report states as ``fill:
+none given``. On the release 1.4 layout 487,785 fill shapes were compared in
+under a second, and the least spacing of any trunk net stayed 0.420 um, to a
+macro pin (run record Release 1.4).
+
 Before routing, only the rule and the slew are checked, the slew on the
 flow's wire estimates. On a routed stage the slew is timed on
 ``STAGE_slow.spef``. The layers of the leaf nets and the clock slew at the
@@ -303,7 +313,8 @@ needed (run record Release 1.3).
 Bad copies
 ~~~~~~~~~~
 
-``make trunk-faults`` makes four bad copies of ``CHECK_DB`` with
+``make trunk-faults`` makes four bad copies of ``CHECK_DB``, and a fifth where
+the layout has fill, with
 ``scripts/trunk_faults.tcl`` in ``$(BUILD_DIR)/trunk_faults`` (or
 ``TRUNK_FAULTS``) and runs the check on each. Each copy names its faulty net
 in the file ``fault_net`` beside it. The target fails if the check passes a
@@ -324,6 +335,9 @@ gate_registers  The clock pin of the first register by name below    the gate ru
 crowded         A Metal4 wire of a net of its own, 0.20 um wide      spacing, in the net's row
                 and 2 um long, 0.30 um beside the first Metal4
                 segment of ``clknet_3_1__f_hclk`` longer than 10 um
+fill_close      A copy of the fill list with a Metal4 fill square    spacing to fill, in the
+                of 1 um added 0.30 um beside the same segment. The   net's row
+                database is not changed
 ==============  ===================================================  =========================
 
 ``FAULT_NET`` and ``FAULT_GAP`` choose another net and gap for the unruled
@@ -354,6 +368,10 @@ gate_output     ``g_lane[0].u_lane._00081_``      rule none, pin access reaches 
 gate_registers  ``g_lane[0].u_lane._00081_``      gate output drives 1 register directly
 crowded         ``clknet_3_1__f_hclk``            0.300 um from the added Metal4 wire
 ==============  ================================  ==========================================
+
+On the release 1.4 layout the fill_close copy failed on
+``clknet_3_1__f_hclk`` at 0.300 um from the added Metal4 fill, and the other
+four failed as before (run record Release 1.4).
 
 SRAM read paths
 ---------------
@@ -873,6 +891,15 @@ sign-off extracts them, and the netlist, SDC, timing summary and GDS are
 written into ``METAL_DIR``. The time of each step goes to
 ``logs/times.txt``.
 
+The stage then runs the fill stage on the changed layout and compares its
+fill with the start's ``7_fill.gds`` with ``scripts/fill_compare.py``. The
+grids are fixed, so only the fill near the changed wires differs. The
+comparison fails if the released layout has no fill on a layer or if the
+fill of Activ or GatPoly differs at all, since a metal-only change must
+leave the base layers' masks as they are. The bad change list and the
+antenna mend run without fill (``METAL_FILL=0``), because both judge the
+routing alone.
+
 ================================  ==================================================
 Report                            Contents
 ================================  ==================================================
@@ -883,6 +910,8 @@ Report                            Contents
                                   start, none when the stage passes
 ``metal_eco.drc.rpt``             The router's violations on the changed nets
 ``metal_eco.antenna_nets.rpt``    Antenna faults of each changed net
+``metal_eco.fill.rpt``            Fill shapes of each layer kept, removed and added
+                                  against the start, with the box of the changes
 ================================  ==================================================
 
 On the release 1.1 layout a test change of six nets routed clean in about 6
@@ -962,10 +991,37 @@ The picture is written to ``build/balvi_vtx/balvi_vtx.png``, or to
 can only be read against the technology LEF it was written with, so a DEF
 from before a change of that LEF in ``config.tcl`` fails to load.
 
+Fill stage
+----------
+
+``make fill`` draws the fill of the final layout into ``7_fill.gds``
+(specification, section Fill) and checks the result against the kit's
+density bounds, which ``flow/balvi_vtx/fill.json`` repeats. Each layer's
+global density and every 800 um window, stepped by 400 um with a last row
+and column on the far edges as in the kit's deck, is measured over its part
+of the L, drawn shapes and fill together. The stage fails, and its outputs
+are deleted, if any figure lies outside its bounds. Its report
+(``reports/7_fill.density.rpt``) gives each layer's shapes, density before
+and after fill, and the least and greatest window.
+
+This check stands in for two kinds of the kit deck's items, which sign-off's
+``drc`` check cannot judge on this block and ``signoff/pending`` lists with
+a reason that starts with ``tool:``. The deck measures each window that
+straddles the notch against its whole area, counting the chip's notch as
+empty, so eight windows fail the local minimum on Activ and Metal1 to
+Metal4 (six on Metal5), although the deck's own report gives those windows
+34% to 52% over the block's part. It also asks 25% of TopMetal2, which the
+block leaves to the chip.
+
+``make fill-fault`` runs the stage on Metal2 alone with a settings copy that
+keeps no piece under 5 um, and requires it to fail on Metal2's global
+density. On the release 1.4 layout it failed at 14.15% against the minimum
+of 35% (run record Release 1.4).
+
 In sign-off and CI
 ------------------
 
-``make project-checks`` runs the floorplan check and its two bad layouts,
+``make project-checks`` runs the fill stage's bad settings copy, the floorplan check and its two bad layouts,
 the metal-only stage's bad change list and antenna mend, the clock and trunk
 checks with the trunk check's bad copies, the SRAM check, the scan and reset
 simulations, the lockstep comparison with release 1.2 and its planted fault
@@ -973,7 +1029,7 @@ simulations, the lockstep comparison with release 1.2 and its planted fault
 equivalence check on the latest layout. ``make signoff`` runs the whole
 sign-off, then the project checks and the slack comparison on its output.
 Note that sign-off's ``rtl`` check is not a full proof of the final netlist
-against the RTL: on release 1.3, 2,085 of its 80,310 compare points (in the
+against the RTL: on release 1.4, 2,091 of its 80,310 compare points (in the
 lanes' ``s12_shift``, ``s5_n`` and ``s7_pp`` among others) rest on 20,000
 random cycles. The project's equivalence check proves the synthesized
 netlist equal to the RTL and the final netlist equal to the synthesized one
@@ -982,7 +1038,8 @@ extraction correlation, the
 clock check on the LEF's resistance, the margin analyses, the chip-top trial,
 the spare map and the metal-only targets are run by hand.
 
-CI (``make ci``) runs the flow to the final layout, then the project checks,
+CI (``make ci``) runs the flow to the final layout, then the project checks
+without the fill (no fill stage, its bad copy or the trunk check's fill copy),
 the early sign-off on the placed design and sign-off's slack, antenna, grid
 and macro checks on the routed design. Sign-off's routing check is left to
 ``make signoff``. It runs the router's checker nine times in turn, on three

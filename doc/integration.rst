@@ -24,7 +24,8 @@ with only its corner's Liberty and SPEF loaded.
 ==============================  =========================================  ======  ==================================
 File                            Contents                                   Corner  Parasitics
 ==============================  =========================================  ======  ==================================
-``balvi_vtx.gds``               Layout, merged with the cells and SRAMs    all     none
+``balvi_vtx.gds``               Layout, merged with the cells and SRAMs,   all     none
+                                and filled (section Fill)
 ``balvi_vtx.v``                 Final netlist, flat, with scan             all     none
 ``balvi_vtx_slow.spef``         Sign-off's extraction                      slow    C x 1.12 (``*C_UNIT``), nominal R
 ``balvi_vtx_typ.spef``          Sign-off's extraction                      typ     nominal
@@ -39,8 +40,8 @@ File                            Contents                                   Corne
 ``balvi_vtx.trunk.rpt``         Clock trunk report of the final layout     slow    sign-off's slow extraction
 ==============================  =========================================  ======  ==================================
 
-The GDS and the netlist are the final layout's own, as the finish stage
-wrote them. The views run writes all the others. The three SPEF files are
+The GDS is the final layout's as the fill stage wrote it, and the netlist the
+finish stage's. The views run writes all the others. The three SPEF files are
 extracted from the final DEF by ``scripts/extract_rc.tcl``, which runs the
 open extractor (OpenRCX) with sign-off's settings: the kit's rules
 (``IHP_rcx_patterns.rules``) at their one width for every wire, and the
@@ -399,6 +400,49 @@ The shift models time the scan ports against the 40 ns shift clock and carry
 the functional outputs as well, which the shift SDC sets false. The check
 compares those arcs with the block's unconstrained arrival.
 
+Fill
+----
+
+The GDS that you receive is filled to the kit's density rules on every layer
+that the block owns: Activ, GatPoly, Metal1 to Metal5 and TopMetal1. The
+specification (section Fill) gives the shapes, grids and keep-outs. The fill
+covers the L only, ending 2 um inside the block's outline and the notch
+edges, and it keeps clear of the SRAMs on the layers that they draw, of
+every cell on Activ and GatPoly, and by 1 um of every clock wire. It is
+floating metal on datatype 22 of each layer. The GDS also holds the L as a
+placement boundary (layer 189, datatype 0), so that the kit's density deck
+measures the block over its own area.
+
+Keep out of the L on every layer up to TopMetal1, just as the abstract's
+obstructions say, and do not fill over it. TopMetal2 is yours over the whole
+block, and so is every layer over the notch, so your own fill must cover the
+notch and meet TopMetal2's density, which the block does not draw. The fill
+stage measured these densities over the L on the release 1.4 layout (run
+record Release 1.4), where the kit's bounds are 35% to 55% for Activ, 15% or
+more for GatPoly, 35% to 60% for Metal1 to Metal5 and 25% to 70% for
+TopMetal1, and 25% (Activ, metals) up to 65% (Activ) or 75% (metals) in every
+800 um window:
+
+==========  ==============  ============  ============  ======================
+Layer       Before fill     After fill    Fill shapes   Windows, after fill
+==========  ==============  ============  ============  ======================
+Activ       36.12%          36.45%        4,681         33.7% to 38.9%
+GatPoly     18.20%          18.38%        4,970         15.9% to 20.7%
+Metal1      32.88%          40.03%        81,737        39.2% to 41.1%
+Metal2      14.15%          37.00%        164,268       32.3% to 44.7%
+Metal3      17.66%          36.35%        125,838       31.5% to 44.2%
+Metal4      13.33%          43.10%        202,202       34.9% to 47.6%
+Metal5       9.62%          37.96%        241,015       30.5% to 46.5%
+TopMetal1   10.41%          38.57%        27,194        30.6% to 42.3%
+==========  ==============  ============  ============  ======================
+
+The fill is not in the database, the DEF or the SPEF that you receive, so
+timing through the hand-off views does not see it. On a copy of the final
+layout with every metal fill shape tied to ``VSS`` the block met every limit
+at every corner (run record Release 1.4, section Timing with fill). Floating
+fill adds less capacitance than that copy, so the block's timing with fill
+lies between the hand-off views and that copy.
+
 What the block leaves to you
 ----------------------------
 
@@ -408,8 +452,10 @@ cover them at the chip level.
 =============================  ============================================================
 Item                           State in the block
 =============================  ============================================================
-Metal fill and density         No metal fill. Rows are filled with filler cells only, and
-                               the density rules were not run.
+Density of the notch and of    The block fills only the L (section Fill). The notch and
+TopMetal2                      TopMetal2 are yours, and the kit's windows that straddle
+                               the notch and its global TopMetal2 minimum can be met only
+                               with your fill.
 Extra rules of the kit         Not run (``[decks] extra_rules = false``), which includes
                                the antenna deck's extra rules.
 SRAM macros                    Black boxes in DRC and LVS. Their insides are the kit's.
@@ -541,6 +587,17 @@ change).
 The first sign-off of a configuration must run with ``--record``, which
 writes its row to ``runs/signoff.csv``; without that row the ``record``
 check fails.
+
+The metal-only stage routes the change on the database, which holds no fill,
+and ``make metal-eco`` then runs the fill stage again on the changed layout
+and compares the new fill with the released one (``reports/metal_eco.fill.rpt``
+in the change's folder). The grids are fixed, so only fill near the changed
+wires is removed or added, and the stage stops if the fill of Activ or
+GatPoly differs at all, because those are base layers. In the trial on the
+release 1.4 layout the changed fill lay on the metal layers only (run record
+Release 1.4, section Trial change). If you refill the chip after a change,
+strip the block's fill on datatype 22 in the changed area and draw it again
+with the same rules.
 
 ``signoff/balvi_vtx_metal.toml`` (``balvi_vtx-metal``) includes the block's
 configuration and freezes the base layers (the same cells in the same
