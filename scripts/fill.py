@@ -56,10 +56,14 @@ def macro_boxes(layout, top, prefix):
     return boxes.merged()
 
 
-def cell_boxes(layout, top):
+def cell_boxes(layout, top, device_layers):
+    """Outlines of the placed cells that draw device layers, so that no via of the routing counts."""
+    indexes = [index for number in device_layers for index in [layout.find_layer(number, 0)] if index is not None]
+    devices = {cell.cell_index() for cell in layout.each_cell() if any(not cell.bbox(index).empty() for index in indexes)}
     boxes = db.Region()
     for instance in top.each_inst():
-        boxes.insert(instance.bbox())
+        if instance.cell_index in devices:
+            boxes.insert(instance.bbox())
     return boxes.merged()
 
 
@@ -104,7 +108,7 @@ def metal_fill(layout, top, name, rule, settings, area, macros):
 def feol_fill(layout, top, settings, area, macros):
     """Activ and GatPoly squares on alternate sites of one grid, clear of every cell and macro."""
     feol = settings["feol"]
-    cells = cell_boxes(layout, top)
+    cells = cell_boxes(layout, top, feol["device_layers"])
     free = area - cells.sized(microns(feol["cell_keepout"])) - macros.sized(microns(settings["macro_keepout"]))
     pitch = microns(feol["pitch"])
     bbox = area.bbox()
