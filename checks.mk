@@ -55,10 +55,11 @@ clock-report: $(CHECK_SPEFS)
 
 # The final layout's fill, which lies in the GDS alone, is checked against the trunk too
 TRUNK_FILL ?= $(if $(filter 6_final,$(CHECK_STAGE)),$(BUILD_DIR)/7_fill_shapes.txt)
-export TRUNK_FILL
 
 trunk-report: $(CHECK_SPEFS) $(TRUNK_FILL)
-	$(call run_check,trunk_report,trunk)
+	@mkdir -p $(CHECK_REPORTS)
+	@set -o pipefail; TRUNK_FILL=$(TRUNK_FILL) CHECK_DB=$(CHECK_DB) CHECK_REPORTS=$(CHECK_REPORTS) \
+	  $(LAYOUT_RUN) $(LAYOUT_LOG) $(CHECK_REPORTS)/$(CHECK_STAGE).trunk_report.log scripts/trunk_report.tcl | sed -n '/^\[trunk\]/p'
 
 # Make each bad copy of the routed layout and require the trunk check to fail it for its own
 # fault, on the net that the copy names in its fault_net file. The gate_output copy takes the rule
@@ -75,7 +76,7 @@ trunk-faults: $(CHECK_SPEFS) $(TRUNK_FILL)
 	@set -o pipefail; for fault in unruled gate_output gate_registers crowded $(if $(TRUNK_FILL),fill_close); do \
 	  folder=$(TRUNK_FAULTS)/$$fault; rm -rf $$folder; mkdir -p $$folder; \
 	  echo "[trunk] making the $$fault copy in $$folder"; \
-	  TRUNK_FAULT=$$fault FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$$folder/$(notdir $(CHECK_DB)) \
+	  TRUNK_FILL=$(TRUNK_FILL) TRUNK_FAULT=$$fault FAULT_SOURCE=$(CHECK_DB) FAULT_DB=$$folder/$(notdir $(CHECK_DB)) \
 	    $(LAYOUT_RUN) $(LAYOUT_LOG) $$folder/fault.log scripts/trunk_faults.tcl | sed -n '/^\[fault\]/p' || exit 1; \
 	  for spef in $(abspath $(CHECK_SPEFS)); do ln -sf $$spef $$folder/ || exit 1; done; \
 	  fill=$(TRUNK_FILL); if [ $$fault = fill_close ]; then fill=$$folder/fill_shapes.txt; fi; \
