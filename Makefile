@@ -203,6 +203,18 @@ SIGNOFF_FLAGS ?=
 signoff: all
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS)
 	$(MAKE) project-checks slack-compare SIGNOFF_OUT=$(SIGNOFF_OUT)
+	$(MAKE) tidy SIGNOFF_OUT=$(SIGNOFF_OUT)
+
+# Remove the bad copies' layouts and sign-off's copies of the GDS, and keep their reports and logs
+.PHONY: tidy
+tidy:
+	@before=$$(du -sm $(BUILD_DIR) $(SIGNOFF_OUT) 2>/dev/null | awk '{sum += $$1} END {print sum}'); \
+	find $(BUILD_DIR)/trunk_faults $(BUILD_DIR)/metal_fault $(BUILD_DIR)/metal_antenna $(BUILD_DIR)/fill_fault \
+	  \( -name '*.odb' -o -name '*.def' -o -name '*.gds' -o -name '*.spef' -o -name 'shapes.txt' -o -name 'fill_shapes.txt' \) \
+	  -delete 2>/dev/null; \
+	find $(SIGNOFF_OUT) -name '*.gds' -delete 2>/dev/null; \
+	after=$$(du -sm $(BUILD_DIR) $(SIGNOFF_OUT) 2>/dev/null | awk '{sum += $$1} END {print sum}'); \
+	echo "tidy: $$before MB before, $$after MB after in $(BUILD_DIR) and $(SIGNOFF_OUT)"
 
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
