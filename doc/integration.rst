@@ -426,8 +426,8 @@ TopMetal1, and 25% (Activ, metals) up to 65% (Activ) or 75% (metals) in every
 ==========  ==============  ============  ============  ======================
 Layer       Before fill     After fill    Fill shapes   Windows, after fill
 ==========  ==============  ============  ============  ======================
-Activ       36.12%          36.45%        4,681         33.7% to 38.9%
-GatPoly     18.20%          18.38%        4,970         15.9% to 20.7%
+Activ       36.12%          36.54%        5,944         34.0% to 38.9%
+GatPoly     18.20%          18.43%        6,254         16.1% to 20.8%
 Metal1      32.88%          40.03%        81,737        39.2% to 41.1%
 Metal2      14.15%          37.00%        164,268       32.3% to 44.7%
 Metal3      17.66%          36.35%        125,838       31.5% to 44.2%

@@ -57,6 +57,15 @@ Release 1.3           79acd86     Clock gates on every pipeline bank, power on
 Release 1.3 power     79acd86     The same windows on release 1.3 (generated)
 Release 1.3 slack     79acd86     Sign-off's worst 100 setup and hold endpoints
 comparison                        against the flow's, within 2.6 ps (generated)
+Release 1.4           010180c     Fill to the kit's density rules, clock keep-out
+                                  of the fill, timing with grounded fill, trial
+                                  change with fill, counter reads in the bench;
+                                  ``SIGNOFF OPEN`` on the kit deck's density items
+Release 1.4 slack     010180c     Sign-off's worst 100 endpoints without fill,
+with fill                         timed with the fill grounded (generated)
+Release 1.4 margins   010180c     The two margin analyses and the nets that read
+and nets                          too little resistance, on the filled layout
+                                  (generated)
 ====================  ==========  ==================================================
 
 Run table
@@ -104,6 +113,9 @@ Release 1.3, 60 um leaf    5f9d007     Sign-off,       +0.240     0         +0.0
 clusters (5)                           slack only
 Release 1.3 (``--record``  79acd86     Sign-off        +0.280     0         +0.059     0         0        3.269
 from a clean checkout)
+Release 1.4 (``--record``  010180c     Sign-off,       +0.280     0         +0.059     0         0        3.269
+from a clean checkout)                 open on
+                                       density (6)
 =========================  ==========  ==============  =========  ========  =========  ========  =======  =========
 
 (1) The layout-aware estimate of synthesis. (2) Synthesized, before the scan
@@ -112,3 +124,5 @@ east-facing event-buffer macros were mirrored and put on the track grid.
 (5) The first gated layout, with the ECO stage's change to the port budgets
 not yet committed. Sign-off's slack, electrical and clock checks only, and its
 power check, which read 344.4 mW on the stream, over the limit of 330 mW.
+(6) The kit deck's density items that ``signoff/pending`` lists as its
+faults, on the filled GDS.
