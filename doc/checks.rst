@@ -1008,9 +1008,9 @@ This check stands in for two kinds of the kit deck's items, which sign-off's
 ``drc`` check cannot judge on this block and ``signoff/pending`` lists with
 a reason that starts with ``tool:``. The deck measures each window that
 straddles the notch against its whole area, counting the chip's notch as
-empty, so eight windows fail the local minimum on Activ and Metal1 to
-Metal4 (six on Metal5), although the deck's own report gives those windows
-34% to 52% over the block's part. It also asks 25% of TopMetal2, which the
+empty, so six to eight windows fail the local minimum on Activ and on
+each of Metal1 to Metal5, although the deck's own report gives those windows
+30% to 48% over the block's part. It also asks 25% of TopMetal2, which the
 block leaves to the chip.
 
 ``make fill-fault`` runs the stage on Metal2 alone with a settings copy that
