@@ -13,7 +13,11 @@ and the flow's figures at ``6_final`` are the same (setup +0.280 ns, hold
 
 The release layout was built from a clean checkout of commit 010180c
 into an empty build folder with ``LAYOUT_THREADS=8``, and signed off there by
-``make signoff SIGNOFF_FLAGS=--record`` (section Sign-off).
+``make signoff SIGNOFF_FLAGS=--record`` (section Sign-off). The commits after
+it add the records and documents, a fix of how the trunk check gets the
+fill list, and the tidy step at the end of ``make signoff``, none of them an
+input of the layout. Release 1.4 is commit 27ffee3, tagged ``v1.4``, which
+records the runs.
 
 Fill
 ----
