@@ -421,11 +421,6 @@ module vtx_cdc (
       grant_state <= GRANT_IDLE;
       tbl_hold    <= 1'b0;
       tbl_req     <= 1'b0;
-      tbl_write   <= 1'b0;
-      tbl_sel     <= 1'b0;
-      tbl_addr    <= 8'd0;
-      tbl_half    <= 1'b0;
-      tbl_wdata   <= 32'd0;
       tbl_lane    <= 3'd0;
       table_ack   <= 1'b0;
     end else begin
@@ -435,11 +430,6 @@ module vtx_cdc (
         GRANT_IDLE: begin
           if (core_up && table_request_seen) begin
             tbl_hold    <= 1'b1;
-            tbl_write   <= table_write_held;
-            tbl_sel     <= table_sel_held;
-            tbl_addr    <= table_addr_held;
-            tbl_half    <= table_half_held;
-            tbl_wdata   <= table_wdata_held;
             tbl_lane    <= table_lane_held;
             grant_state <= GRANT_CHECK;
           end
@@ -464,6 +454,18 @@ module vtx_cdc (
         table_ack   <= 1'b1;
         grant_state <= GRANT_ANSWERED;
       end
+    end
+  end
+
+  // The request's kind, address and data reach the table macros through the lanes' request
+  // registers, so they have no reset: a core reset never changes them while a lane captures them.
+  always_ff @(posedge clk) begin
+    if (grant_state == GRANT_IDLE && core_up && table_request_seen) begin
+      tbl_write <= table_write_held;
+      tbl_sel   <= table_sel_held;
+      tbl_addr  <= table_addr_held;
+      tbl_half  <= table_half_held;
+      tbl_wdata <= table_wdata_held;
     end
   end
 

@@ -155,13 +155,18 @@ module vtx_lane #(
   logic [31:0] tbl_wdata_q;
   logic [1:0]  tbl_read_pending;
 
+  // The request drives the macros' enable, write enable and address, so it has no reset and changes
+  // only at clk edges: a core reset clears it at the next edge (the request is low while the core
+  // is in reset), and a write that the core granted ends on its own entry.
+  always_ff @(posedge clk) begin
+    tbl_req_q <= tbl_req;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      tbl_req_q <= 1'b0;
       tbl_read_pending <= '0;
       tbl_rvalid <= 1'b0;
     end else begin
-      tbl_req_q <= tbl_req;
       tbl_read_pending <= {tbl_read_pending[0], tbl_req_q && !tbl_write_q};
       tbl_rvalid <= tbl_read_pending[1];
     end
@@ -296,17 +301,26 @@ module vtx_lane #(
   );
 
   // Mark the stages that hold a pair
+  // Stage 1's flag enables the table macros, so like the table request it has no reset and changes
+  // only at clk edges; it is low from the first edge in a core reset, since no pair forms there.
+  logic        s1_live;
+  logic [29:2] live_q;
+
+  always_ff @(posedge clk) begin
+    s1_live <= pair;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      live <= '0;
+      live_q <= '0;
     end else begin
-      live[1] <= pair;
-      live[3:2] <= live[2:1];
-      live[4] <= live[3] && trig_valid;
-      live[29:5] <= live[28:4];
+      live_q[3:2] <= {live_q[2], s1_live};
+      live_q[4] <= live_q[3] && trig_valid;
+      live_q[29:5] <= live_q[28:4];
     end
   end
 
+  assign live = {live_q, s1_live};
   assign s1_pair = live[1];
   assign s3_pair = live[3];
   assign s4_ok = live[4];
@@ -849,7 +863,19 @@ module vtx_lane #(
 
   assign lane_empty = !(s0_valid || s0_end) && busy_cycles == 0;
 
-  // Check the lane depth
-  assert property (@(posedge clk) disable iff (!rst_n) $past(s0_end, 30) |-> $rose(snap_full));
+  // Check the lane depth, looking back only over cycles after the last core reset, which flushes
+  // every beat that entered before it; the count serves the assertion alone.
+  logic [4:0] cycles_since_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycles_since_reset <= '0;
+    end else if (cycles_since_reset != 5'd30) begin
+      cycles_since_reset <= cycles_since_reset + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n)
+    cycles_since_reset == 5'd30 && $past(s0_end, 30) |-> $rose(snap_full));
 
 endmodule
