@@ -61,8 +61,9 @@ the record is transferred. ``trk_ready`` never depends on ``trk_valid`` or
 ``trk_valid``.
 
 ``trk_ready`` is high when the core is out of reset, holds its configuration,
-and either an event is open or a slot of the event buffer is free. An open
-event never stalls the port.
+and either an event is open or a slot of the event buffer is free. After the
+later release of ``rst_n`` and ``hresetn`` it rises within 12 ``hclk``
+cycles. An open event never stalls the port.
 
 Every transferred record is framed as follows.
 
@@ -318,7 +319,8 @@ are supported.
      - None
      - OKAY, data ignored
    * - Write to ``CUT_SIG`` or ``CUT_CURV``
-     - Until the core holds the value, none while the core is in reset
+     - Until the core holds the value. Two from two ``hclk`` cycles after
+       ``rst_n`` falls until ``core_ready`` reads 1.
      - OKAY
    * - Table read or write that the core grants
      - Until the core has done it
@@ -326,16 +328,19 @@ are supported.
    * - Table read or write that the core refuses
      - Until the core has refused it
      - ERROR
-   * - Size other than a word, unaligned or unmapped address, table read
-       while ``LANE_SEL`` is ``LANES`` or more
+   * - Size other than a word, unaligned or unmapped address
      - None
+     - ERROR
+   * - Table read while ``LANE_SEL`` is ``LANES`` or more
+     - One
      - ERROR
 
 Cut writes and table accesses are not posted. ``ahb_hreadyout`` stays low
 with ``ahb_hresp`` at 0 until the core has answered, and the number of wait
-states depends on the phase of the two clocks. ERROR is the standard
-two-cycle response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1 in
-both), and a transfer that ends with ERROR changes nothing.
+states depends on the phase of the two clocks and is at most 20. ERROR is the
+standard two-cycle response (``ahb_hreadyout`` 0 then 1, with ``ahb_hresp`` 1
+in both). A transfer that ends with ERROR changes nothing, except a table
+write that ``rst_n`` meets (`Outcomes where requests meet`_).
 
 ``hresetn`` is used as it comes. A transfer whose address phase falls in the
 first ``hclk`` cycle after ``hresetn`` rises is accepted and completes
@@ -393,8 +398,12 @@ Bits   Field       Access  Reset  Meaning
 31:2   \-          RO      0      Reserved
 =====  ==========  ======  =====  ===========================================================
 
-Both bits are synchronized into ``hclk`` and lag the core by up to three
-``hclk`` cycles. Note that ``idle`` can be 1 while events wait in the buffer
+Both bits are synchronized into ``hclk``. ``idle``, and ``core_ready``
+when it falls, lag the core by up to three ``hclk`` cycles, counted back from
+the read's address phase. ``core_ready`` reads 1 within eight ``hclk`` cycles
+after ``rst_n`` rises (after ``hresetn`` rises, where that is later). A read
+whose address phase falls within two ``hclk`` cycles after ``hresetn`` rises
+may return 0. Note that ``idle`` can be 1 while events wait in the buffer
 with ``run`` at 0, and that records held by ``cand_ready`` keep it at 0.
 
 CUT_SIG and CUT_CURV
@@ -435,8 +444,11 @@ EVENTS        31:0   RO      0       Events whose ``cand_last`` record was trans
 
 Both counters are kept in the core and cleared by ``rst_n``. The fabric copies
 them, so a read returns the core's count of at most 16 ``hclk`` cycles
-earlier. A geometry reject is defined in the specification, section Pair
-arithmetic.
+earlier, counted back from the read's address phase. Just after a fabric
+reset a read can return an older count (specification, section Status). A
+geometry reject is defined in the specification, section Pair arithmetic. A
+reject is counted after its event's ``trk_eop`` is accepted and before the
+event's first record.
 
 TRIG_LO, TRIG_HI and COSH
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -472,9 +484,9 @@ To bring the block up:
 #. Write ``CUT_SIG`` and ``CUT_CURV``.
 #. Write 1 to ``CTRL``.
 
-A table access can end with ERROR within eight ``hclk`` cycles after
-``rst_n`` rises, even when ``core_ready`` already reads 1. An access that
-ends with ERROR changed nothing, so you can simply repeat it.
+A table access that starts just after a reset can end with ERROR, even when
+``core_ready`` already reads 1 (`Outcomes where requests meet`_, Tables and
+``rst_n``). Such an access changed nothing, so you can simply repeat it.
 
 To change the tables while events arrive:
 
@@ -545,13 +557,16 @@ either outcome is correct.
      - Table write while ``LANE_SEL`` is ``LANES`` or more
      - Done in every lane.
    * - Tables and ``rst_n``
-     - Table access while ``rst_n`` is asserted, or ``rst_n`` asserts while
-       the access waits for the core
-     - ERROR. A write that the core had already granted may or may not have
-       changed the entry.
+     - Table access while ``rst_n`` is asserted
+     - ERROR. No entry changes.
+   * - Tables and ``rst_n``
+     - ``rst_n`` asserts while the access waits for the core
+     - ERROR, or OKAY and done if the core had already answered. A write
+       that ends with ERROR may or may not have changed its own entry, and
+       no other entry changes.
    * - Tables and ``rst_n``
      - Table access that starts within eight ``hclk`` cycles after ``rst_n``
-       rises
+       rises, or after ``hresetn`` rises where that is later
      - ERROR with no change, or OKAY and done.
    * - Tables and ``hresetn``
      - ``hresetn`` asserts while a table access is granted
@@ -568,21 +583,22 @@ either outcome is correct.
        old or the new value.
    * - Cuts
      - Cut write while the core is in reset
-     - The write completes at once. The core loads the value when its reset
-       ends, before ``trk_ready`` rises.
+     - The write completes after two wait states. The core loads the value
+       when its reset ends, before ``trk_ready`` rises.
    * - Cuts and ``hresetn``
      - ``hresetn`` asserts during an event or while a cut write waits
-     - The waiting write gets no answer. The cuts return to their reset
+     - The waiting write gets no answer, and its value may still reach the
+       core before the reset values do. The cuts return to their reset
        values, which apply from the next event, and ``run`` falls, so the
        scheduler stops at the next event boundary.
    * - ``STATUS``
      - Read while the core changes state
-     - ``idle`` and ``core_ready`` lag the core by up to three ``hclk``
-       cycles. A table access is decided again in the ``clk`` domain, so a
-       stale ``idle`` can only cost an ERROR.
+     - The bits lag the core as given under `STATUS`_. A table access is
+       decided again in the ``clk`` domain, so a stale ``idle`` can only cost
+       an ERROR.
    * - Counters
      - Read of ``GEOM_REJECTS`` or ``EVENTS`` while events run
-     - The core's count of at most 16 ``hclk`` cycles earlier.
+     - A count as given under `GEOM_REJECTS and EVENTS`_.
    * - Event buffer
      - Preselection and scheduler on one slot
      - They never meet. A slot is the preselection's from ``trk_sop`` until

@@ -327,7 +327,8 @@ Cycle counts
 
 The figures below hold with ``cand_ready`` high and ``run`` at 1, for an event
 whose ``trk_sop`` reaches an idle core. Cycle 0 is the rising edge at which
-the record with ``trk_eop`` is accepted.
+the record with ``trk_eop`` is accepted, and each count ends at the edge that
+raises ``cand_valid``.
 
 =================================================  ============================
 Step                                               Cycles
@@ -354,9 +355,11 @@ snapshot credit. The credit returns once the previous event's records have
 left, about 55 cycles after the previous end beat with eight records, so it
 never holds a 32-track event.
 
-Small events are spaced by the credit, to about 55 cycles with eight records
-an event.
-The latency of every event still stays at 32 cycles from its last pair,
+With ``run`` at 1, an event's first ``cand_valid`` comes at
+max(E + C(N) + 32, F + B(N), A + 40), where E is the edge that accepts its
+``trk_eop``, F the previous event's first ``cand_valid`` and A the edge that
+accepts the previous event's ``cand_last``. Events of eight records that the
+credit holds are therefore 55 cycles apart. The latency of every event still stays at 32 cycles from its last pair,
 because the pairs of the end beat enter the lanes only once the credit is
 back.
 
@@ -371,8 +374,8 @@ request arrives there. It is granted when the core is out of reset and idle:
 the scheduler is between events, and the lanes and the merge are empty. A
 granted access holds off the scheduler until it is complete, so no event
 starts while a table is read or written. A request that is not granted ends
-with an AHB-Lite ERROR response and changes nothing. A request that is waiting
-for the core when ``rst_n`` asserts also ends with ERROR.
+with an AHB-Lite ERROR response and changes nothing. A request that the core
+has not answered when ``rst_n`` asserts ends with ERROR.
 
 Writes go to every lane. Reads come from the lane that ``LANE_SEL`` names.
 Table accesses are not posted: the transfer ends once the core has done it.
@@ -382,11 +385,13 @@ Cut registers
 
 A write to ``CUT_SIG`` or ``CUT_CURV`` completes on AHB-Lite only once the
 core holds the new value, so every event whose ``trk_sop`` is accepted after
-the write completes uses it. If the core is in reset the write completes at
-once and the core takes the register values when its reset ends, before
-``trk_ready`` rises. After a fabric reset the core takes the reset values as
-it takes a cut write, from the next event. A fabric reset alone never lowers
-``trk_ready``.
+the write completes uses it. If the core is in reset the write completes
+after two wait states, and the core takes the register values when its reset
+ends, before ``trk_ready`` rises. After a fabric reset the core takes the
+reset values as it takes a cut write, from the next event. It holds them
+within 16 ``hclk`` cycles after ``hresetn`` rises, and an event whose
+``trk_sop`` is accepted before then uses the old or the reset values. A
+fabric reset alone never lowers ``trk_ready``.
 
 ``run``
 ~~~~~~~
@@ -398,13 +403,14 @@ event boundary. Events keep arriving into the buffer while ``run`` is 0.
 Status
 ~~~~~~
 
-``STATUS.idle`` is the core's idle condition above, synchronised into
-``hclk``, and lags the core by up to three ``hclk`` cycles. ``STATUS.core_ready``
-is 1 when the core is out of reset, with the same lag. ``GEOM_REJECTS`` and
+``STATUS.idle`` is the core's idle condition above and ``STATUS.core_ready``
+is 1 when the core is out of reset, both synchronised into ``hclk`` with the
+lag that the interface gives (section STATUS). ``GEOM_REJECTS`` and
 ``EVENTS`` are counted in the core and copied into the fabric, and a read
 returns a value at most 16 ``hclk`` cycles old. A fabric reset does not clear
 the counters, but a read in the first 16 ``hclk`` cycles after ``hresetn``
-rises may return 0.
+rises may return 0 or a count of at most 16 ``hclk`` cycles before
+``hresetn`` fell.
 
 Resets
 ------
@@ -416,8 +422,8 @@ asserted alone at any time.
 Reset             Core (``clk`` domain)                              Fabric (``hclk`` domain)
 ================  =================================================  ===========================================
 ``rst_n`` alone   Events in the buffer, lanes and merge are lost.    Registers keep their values. A table access
-                  ``trk_ready`` and ``cand_valid`` are low. The      waiting for the core ends with ERROR.
-                  counters clear. Tables keep their contents.        ``STATUS.core_ready`` reads 0.
+                  ``trk_ready`` and ``cand_valid`` are low. The      that the core has not answered ends with
+                  counters clear. Tables keep their contents.        ERROR. ``STATUS.core_ready`` reads 0.
                   After release the core reloads ``run`` and the
                   cuts from the fabric before ``trk_ready`` rises.
 ``hresetn``       Keeps running. ``run`` falls, so the scheduler     Every register takes its reset value.
@@ -432,8 +438,9 @@ on two ``clk`` edges. ``hresetn`` is used as it comes, because an AHB-Lite
 master releases it on an ``hclk`` edge and may start a transfer in the first
 cycle; its recovery and removal are timed on ``hclk``.
 
-A table access that starts within eight ``hclk`` cycles after ``rst_n`` rises
-may end with either ERROR or OKAY. When it ends with OKAY it was done.
+A table access that starts just after a reset may end with either ERROR or
+OKAY, in the window that the interface gives (section Outcomes where requests
+meet). When it ends with OKAY it was done.
 
 Modes and clocking
 ------------------
