@@ -221,7 +221,7 @@ early: $(BUILD_DIR)/3_place.odb
 
 # Checks that the project writes for itself, on the latest layout
 PROJECT_FILL_CHECKS ?= fill-fault
-project-checks: $(PROJECT_FILL_CHECKS) check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim \
+project-checks: $(PROJECT_FILL_CHECKS) check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim reset-pins \
   lockstep lockstep-fault equiv
 
 # Continuous integration: the function checks run beside the flow, then the layout's sign-off

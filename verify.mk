@@ -8,7 +8,7 @@ RUN ?=
 
 include tools/sim.mk
 
-.PHONY: bench reset-sim
+.PHONY: bench reset-sim reset-pins
 
 # Kit models of the clock gate cell and the SRAM macros
 VERIFY_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -75,3 +75,23 @@ reset-sim:
 	  echo "without $$skip: caught, $$(grep -m 1 '^RESET FAIL' $$log)"; \
 	done; \
 	echo "reset-sim: pass, and both runs without a reset failed as they must"
+
+# Table macro pins across core resets; the run that forces one pin between clk edges must fail on that pin
+PINS_FAULT_PIN := lane 1 u_trig_table A_ADDR
+reset-pins:
+	$(call file_list,$(VERIFY_DIR)/pins/pins.f,$(VERIFY_RTL) tb/vtx_tb_pkg.sv tb/vtx_ahb_master.sv tb/reset_pins_tb.sv)
+	@log=$(VERIFY_DIR)/pins/pins.log; start=$$(date +%s); \
+	$(call sim_command,$(VERIFY_DIR)/pins/pins.f,reset_pins_tb,+period_ns=$(VERIFY_PERIOD)) > $$log 2>&1; status=$$?; \
+	grep -h -e '^\[' -e '^RESET PINS' -e '^BENCH FAIL' $$log; \
+	if [ $$status -ne 0 ] || [ "$$(tail -n 1 $$log)" != "RESET PINS PASS" ]; then \
+	  echo "reset-pins: FAIL, log $$log"; exit 1; \
+	fi; \
+	echo "reset-pins: pass in $$(( $$(date +%s) - start )) s"; \
+	log=$(VERIFY_DIR)/pins/fault_pins.log; start=$$(date +%s); \
+	$(call sim_command,$(VERIFY_DIR)/pins/pins.f,reset_pins_tb,+fault=pins +period_ns=$(VERIFY_PERIOD)) > $$log 2>&1; \
+	status=$$?; \
+	if [ $$status -eq 0 ] || ! tail -n 1 $$log | grep -q "^RESET PINS FAIL 1 failed check, the first: $(PINS_FAULT_PIN) "; then \
+	  echo "reset-pins: the forced change of $(PINS_FAULT_PIN) was not caught on that pin alone, log $$log"; exit 1; \
+	fi; \
+	echo "with $(PINS_FAULT_PIN) forced between clk edges: caught in $$(( $$(date +%s) - start )) s, $$(tail -n 1 $$log)"; \
+	echo "reset-pins: pass, and the run with a forced pin change failed on that pin as it must"

@@ -210,7 +210,7 @@ Run                 What it does
                     Then, with ``clk`` at 200 ns, the ``clk`` edges from the
                     release of ``rst_n`` to ``trk_ready`` with ``test_mode`` at
                     0 and at 1, which must differ by the two edges of the
-                    release chain. Last, eight times: three events, a read of
+                    release chain. Then, eight times: three events, a read of
                     ``EVENTS`` that must return their count, ``rst_n`` held
                     for 20 ``hclk`` cycles and released one eighth of an
                     ``hclk`` cycle later each time, and 64 back-to-back reads
@@ -218,7 +218,8 @@ Run                 What it does
                     ``hclk`` cycles before the release, each checked as a
                     counter read. The core counted nothing in their windows,
                     so every read must return 0, also while the core comes up
-                    and the fabric takes its first copy
+                    and the fabric takes its first copy. Last, 25 short
+                    pulses of ``rst_n`` in traffic (below)
 ``reset_fabric``    ``hresetn`` alone in mid-traffic: at most two events finish
                     while ``run`` is 0, and the register reset values and the
                     reset cuts take effect. A write and reads start in the
@@ -246,6 +247,39 @@ Run                 What it does
                     as tracks 3 and 4, 7 and 9, or 0 and 31
 ==================  ===========================================================
 
+Short core resets in traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The lane depth assertion at the end of ``vtx_lane`` checks that every end
+beat fills the lane's snapshot 30 cycles after it enters the lane. A core
+reset flushes the lanes, so the assertion must not look back across one. The
+last phase of ``reset_core`` gives it pulses of ``rst_n`` that end well inside
+its 30 cycles. Events of 0 to 33 passing tracks stream in with ``cand_ready``
+low one cycle in five. ``rst_n`` falls at a random point of a ``clk`` cycle, 8
+to 14 cycles after a ``cand_last`` handshake. An event that waits for the
+snapshot credit sends its end beat about 8 cycles after that handshake, so
+many of the falls come just behind an end beat. ``rst_n`` then stays low for 0
+to 24 ``clk`` edges, each length once in a random order, and a pulse of no
+edges rises before the next edge. After each pulse two more events must give
+the model's records, and the counters must match.
+
+On the RTL before commit b2b534a, whose assertion looked back across the
+reset, the four-state simulator reports the assertion in all four lanes after
+13 of the 25 pulses, of lengths from 0 to 22 edges, and the run fails. The
+first report comes about 10 cycles after the release of a pulse of 19
+edges::
+
+   ERROR: build/hv/old/rtl/vtx_lane.sv:853: [ProcAssertFail] concurrent assertion failed
+          Time: 132120820  Scope: balvi_vtx_tb.dut.g_lane[0].u_lane
+
+Sign-off's Verilator build of the same bench and RTL stops at the first
+failure, after the first pulse (15 edges), so the run never prints ``BENCH
+PASS``. On the current RTL the phase takes ``reset_core`` from 18,148 to
+33,162 ``clk`` cycles in Verilator, and from 0.91 s to 2.30 s of Verilator's
+time in the sign-off run ``--only design,bench`` on commit b2b534a with the
+bench change not yet committed. The twelve runs took 10.8 s together in that
+run (9.3 s before), against the 40 s that sign-off allows.
+
 Running the bench
 -----------------
 
@@ -256,6 +290,7 @@ Run every entry from the project root:
    make bench
    make bench RUN=latency
    make reset-sim
+   make reset-pins
 
 ``make bench`` reads the runs from the bench's plusargs in ``design.json``
 and runs each in the four-state simulator that tools/ names, with the kit's
@@ -538,6 +573,101 @@ unknowns that a netlist would show. Sign-off's gate-level simulation starts
 the netlists from random values and from all ones, where no ``if`` can hide a
 start value, but it was not run for the figures here.
 
+Table pins across core resets
+-----------------------------
+
+``rst_n`` can fall at any instant, also inside the cycle in which the lanes
+hold a granted table write. The table macros take their enable, write enable
+and address at the rising edge of ``clk``, so these pins must change only at
+that edge, whatever the reset does. A pin that moves between edges can make
+the macro write the request's data into an entry that software never
+addressed. ``tb/reset_pins_tb.sv`` (module ``reset_pins_tb``) checks the pins
+directly. Because it watches the macros inside ``dut``, which the top-level
+testbench may not do, it is a testbench of its own. It uses the bench's
+AHB-Lite master and support package and the kit's models, and it holds the
+track port quiet.
+
+The testbench records the time of every rising edge of ``clk``. From the first
+edge in the power-up reset to the end of the run, a change of ``A_MEN``,
+``A_WEN`` or ``A_ADDR`` of ``u_trig_table.u_macro`` or
+``u_cosh_table.u_macro`` in any lane at any other time is a failure. It is
+reported with the lane, the macro, the pin, the time and both values.
+
+Note that the check runs in zero-delay RTL simulation, so it checks when the
+pins change, not whether they meet the macro's setup and hold window. The
+wrong write itself cannot be seen there, because in a zero-delay simulation
+the pins move together and the macro only samples them at the edge.
+
+With the core idle and out of reset, the testbench loads all 256 entries of
+both tables with random words and then runs 40 trials:
+
+#. Write one word of a random entry (``TRIG_LO``, ``TRIG_HI`` and ``COSH`` in
+   turn).
+#. Wait until lane 0 takes the granted write (``tbl_req_q`` rises), then
+   assert ``rst_n`` between that edge and the next. The falls of three trials
+   in four are spread over the cycle, and every fourth falls in the last
+   400 ps before the edge.
+#. Hold ``rst_n`` for 1 to 6 ``clk`` edges and release it between two edges.
+#. Read ``STATUS`` until ``core_ready`` is 1, and wait 8 more ``hclk`` cycles.
+#. In every lane (``LANE_SEL``), read back all three words of the written
+   entry, the entries one above and one below it, the eight entries that
+   differ from it in one address bit, and a slice of 8 entries that moves by 8
+   with each trial.
+
+At the end it reads back all 256 entries of both tables in every lane.
+
+=====================  ========================================================
+Check                  Rule
+=====================  ========================================================
+Pins                   The pins above change only in the time step of a rising
+                       ``clk`` edge
+Written word           The write ends with ERROR or OKAY. After OKAY the word
+                       holds the new value, after ERROR the old or the new
+                       one, and every lane holds the same value
+Other words            Every other word holds the value last written to it
+Read-back coverage     Every entry has been read back in every lane
+AHB-Lite               Every other transfer answers OKAY, and the master's
+                       monitor checks the responses as in the bench
+=====================  ========================================================
+
+The run prints a line for each trial and ends with ``RESET PINS PASS``, or
+with ``RESET PINS FAIL``, the number of failed checks and the first of them,
+and a non-zero exit. It takes ``+seed=N`` (default 1) and ``+trials=N``
+(default 40).
+
+``make reset-pins`` runs it twice on the current RTL. The second run
+(``+fault=pins``) forces ``addr`` of lane 1's ``u_trig_table`` to a new value
+0.4 of a cycle after a ``clk`` edge, before the trials, and releases it at the
+next edge. That run must end with exactly one failure, on ``A_ADDR`` of that
+macro, or the target fails, so the target shows on every call that the pin
+check can fail. It is a project check.
+
+The results below are from ``make reset-pins`` on commit b2b534a with the
+testbench not yet committed, and from the same testbench run by hand on that
+commit's parent, the RTL before the mend of the request register and the pair
+flag.
+
+==========================  ================================================
+Run                         Result
+==========================  ================================================
+Current RTL                 Pass in 10 s. All 40 writes end with ERROR and
+                            hold the new value, and 11,556 words are read
+                            back
+``+fault=pins``             Fail as intended, on the forced pin alone:
+                            ``lane 1 u_trig_table A_ADDR changed from xx to
+                            a5, 2.661 ns after the clk edge``
+RTL before b2b534a          Fail with 640 failed checks, 16 in every trial.
+                            The fall moves ``A_MEN``, ``A_WEN`` and
+                            ``A_ADDR`` of the written macro and ``A_ADDR``
+                            of the other in all four lanes, and the writes
+                            are lost (all 40 end with ERROR and the old
+                            value)
+==========================  ================================================
+
+The first failure on the old RTL::
+
+   RESET PINS FAIL at 154662.420 ns: lane 0 u_trig_table A_MEN changed from 1 to 0, 0.094 ns after the clk edge at 154662.326 ns
+
 Lockstep comparison with release 1.2
 ------------------------------------
 
@@ -608,3 +738,8 @@ What is not checked
 * The reset simulation runs the RTL with quiet inputs, apart from one write
   and one event. It does not check a netlist, and it does not assert a reset
   during traffic.
+* The setup and hold window of the table macros around a core reset, which a
+  zero-delay simulation cannot show (`Table pins across core resets`_).
+* A table write that ``rst_n`` catches in the lanes and that still ends with
+  OKAY. At the nominal clocks every such write in ``reset-pins`` ends with
+  ERROR, so the rule that OKAY leaves the new value is never exercised.

@@ -15,6 +15,7 @@ module balvi_vtx_tb;
   localparam int CREDIT_CYCLES = 4;
 
   localparam int LATENCY_LIMIT = 40;
+  localparam int SHORT_PULSE_LONGEST = 24;
   localparam longint WATCHDOG_CYCLES = 200000;
   localparam real HCLK_PERIOD_NS = 24.95;
 
@@ -850,9 +851,12 @@ module balvi_vtx_tb;
 
   // Resets
 
+  // Clear the monitors' state here too, because a pulse that ends before the next clk edge is never seen at an edge
   task automatic assert_core_reset();
     rst_n = 1'b0;
     traffic_stop = 1;
+    frame_open = 0;
+    held_valid = 0;
     expected.delete();
     events_done = 0;
     geometry_low = 0;
@@ -1315,6 +1319,58 @@ module balvi_vtx_tb;
     for (int e = 0; e < 4; e++)
       send_event(int'(random_range(2, 32)), int'(random_range(0, 4)));
     check_counters();
+
+    // Short pulses in streaming traffic, each length once in a random order. The lane depth check looks back 30
+    // cycles, so a pulse shorter than that ends while beats from before the fall are still in its window.
+    $display("[%0t] %0d short rst_n pulses in traffic, with cand_ready low one cycle in five", $realtime,
+             SHORT_PULSE_LONGEST + 1);
+    begin
+      int lengths[$];
+      int period_ps = int'(period_ns * 1000.0);
+      for (int length = 0; length <= SHORT_PULSE_LONGEST; length++)
+        lengths.insert(int'(random_range(0, lengths.size())), length);
+      foreach (lengths[pulse]) begin
+        int fall_ps = int'(random_range(50, period_ps - 250));
+        int in_flight;
+        traffic_stop = 0;
+        fork
+          while (!traffic_stop)
+            send_event(int'(random_range(0, 33)), int'(random_range(0, 2)));
+          while (!traffic_stop) begin
+            idle(1);
+            cand_ready <= !chance(20);
+          end
+
+          // Let the fall follow a cand_last handshake by 8 to 14 cycles. An event held for the snapshot credit sends
+          // its end beat about 8 cycles after the handshake, so the fall often lands just behind an end beat. A pulse
+          // of no cycles must rise before the next clk edge, so the release stays in this branch.
+          begin
+            int finished;
+            idle(int'(random_range(20, 150)));
+            finished = events_done;
+            wait (events_done != finished);
+            idle(int'(random_range(8, 14)));
+            #(fall_ps * 1ps);
+            in_flight = expected.size();
+            assert_core_reset();
+            idle(lengths[pulse]);
+            if (lengths[pulse] == 0)
+              #(real'(random_range(200, period_ps - fall_ps - 50)) * 1ps);
+            else
+              #(real'(random_range(50, period_ps - 50)) * 1ps);
+            rst_n = 1'b1;
+          end
+        join
+        cand_ready <= 1'b1;
+        traffic_stop = 0;
+        $display("[%0t] pulse %0d: rst_n fell %0d ps into a cycle with %0d events in flight, low for %0d clk edges",
+                 $realtime, pulse, fall_ps, in_flight, lengths[pulse]);
+        wait_trk_ready();
+        for (int e = 0; e < 2; e++)
+          send_event(int'(random_range(0, 33)), int'(random_range(0, 2)));
+        check_counters();
+      end
+    end
   endtask
 
   task automatic test_reset_fabric();
