@@ -3,9 +3,10 @@ Trial late fix
 
 This folder holds a trial of a late logic fix, carried out on the released
 layout as a metal-only change with spare cells. It was first made on release
-1.2 and is carried again on release 1.3, whose clock gates changed the
-preselection's RTL around the fix and whose nets carry other numbers. The
-patch is not applied to the released RTL.
+1.2 and is carried again on each release since. Release 1.3's clock gates
+changed the preselection's RTL around the fix, and release 1.5's new layout
+placed the framing registers away from the west edge, so the change now takes
+a cluster beside them. The patch is not applied to the released RTL.
 
 The fix changes how the preselection (``vtx_presel``) frames a record with
 ``trk_sop`` that arrives inside an open event. Release 1.1 takes such a record
@@ -71,13 +72,8 @@ The bench keeps its twelve runs, the most that the specification's limits
 allow, so the new case joins the run ``sizes``, which already sends
 ``trk_sop`` inside an open event.
 
-The bench and the model are locked from release 1.3, so the patched copy
-differs from the locked files by design, and sign-off's ``lock`` check must
-fail wherever it applies. In a copy beside the locked files it fails on
-``model/vtx_model_pkg.sv`` and ``tb/balvi_vtx_tb.sv``, and a pending row for
-it is refused (``the lock can't be left open``), so the patch adds none.
-``make metal-trial`` makes its copy inside the build folder, where the check
-has no locked files to compare and reads N/A.
+``make metal-trial`` makes its copy inside the build folder, where sign-off's
+``lock`` check has no locked files to compare and reads N/A.
 
 Running the bench case
 ----------------------
@@ -128,24 +124,27 @@ seen again on the release 1.3 RTL.
 Change list
 -----------
 
-The change is carried out on the release 1.3 layout by ``trial_changes.tcl``,
-written by hand. It uses cluster 050 of the spare map (specification,
-section Spare cells; Spare clusters), which lies at (70, 549) um between the
-track inputs on the west edge and the framing registers, so that only the
-net into ``s1_first`` is long.
+The change is carried out on the release 1.5 layout by ``trial_changes.tcl``,
+written by hand. It uses cluster 039 of the spare map (specification,
+section Spare cells; Spare clusters), which lies at (670, 432) um beside the
+framing registers and the preselection's track inputs, so that every net of
+the change stays short.
 
 =======================================  ====================================
-Net of the release 1.3 netlist           Signal
+Net of the release 1.5 netlist           Signal
 =======================================  ====================================
-``net36813``                             ``trk_valid`` behind its input buffer
-``net36812``                             ``trk_sop`` behind its input buffer
-``net36914``                             ``trk_ready`` ahead of its output
-                                         buffer
+``net37465``                             ``trk_valid`` behind its input buffer
+``net37464``                             ``trk_sop`` behind its input buffer
+``net24659``                             ``trk_ready`` in the preselection,
+                                         ahead of the two inverters and the
+                                         output buffer that take it to the
+                                         port
 ``u_presel.open_q``                      Q of ``u_presel.open_q``
 ``u_presel.r0_first``                    Q of ``u_presel.r0_first``, which
                                          drives D of ``u_presel.s1_first``
-``net42170``                             A branch of the core reset 33 um from
-                                         the cluster, with six loads
+``net31523``                             A branch of the core reset 24 um from
+                                         the cluster's flip-flop, with four
+                                         loads
 =======================================  ====================================
 
 The list frees the used spare inputs from their ties, then connects:
@@ -153,16 +152,16 @@ The list frees the used spare inputs from their ties, then connects:
 ==================  =========  ==============================================
 Spare cell          Pin        Net
 ==================  =========  ==============================================
-``nand_0``          A, B       ``net36813``, ``net36812``
+``nand_0``          A, B       ``net37465``, ``net37464``
 ``nand_0``          Y          new ``trial_valid_sop_n``
-``nand_1``          A, B       ``net36914``, ``u_presel.open_q``
+``nand_1``          A, B       ``net24659``, ``u_presel.open_q``
 ``nand_1``          Y          new ``trial_ready_open_n``
 ``nor_0``           A, B       ``trial_valid_sop_n``, ``trial_ready_open_n``
 ``nor_0``           Y          new ``trial_restart_d``
 ``flop``            D          ``trial_restart_d``
-``flop``            RESET_B    ``net42170``
+``flop``            RESET_B    ``net31523``
 ``mux``             A0         ``u_presel.r0_first``
-``mux``             A1, S      the flop's Q (``spare_050_flop_scan_q``)
+``mux``             A1, S      the flop's Q (``spare_039_flop_scan_q``)
 ``mux``             X          new ``trial_first_or``
 ``buffer``          A, X       ``trial_first_or``, new ``trial_s1_first_d``
 ==================  =========  ==============================================
@@ -171,10 +170,10 @@ D of ``u_presel.s1_first`` moves from ``u_presel.r0_first`` to
 ``trial_s1_first_d``. The flop keeps CLK, SCE and SCD, and its Q still feeds
 the next scan input of its chain. A multiplexer with A1 and S on the same net
 gives ``r0_first | r0_restart`` in one cell, and the buffer drives the
-510 um net to ``s1_first``.
+220 um net to ``s1_first``.
 
 The patched synthesis names the new register ``u_presel.r0_restart``, so the
-equivalence step pairs ``spare_050_flop`` with it (the ``# pairs:`` line of
+equivalence step pairs ``spare_039_flop`` with it (the ``# pairs:`` line of
 the list). The ``# spares:`` line names the spare cells in use for the
 floorplan check.
 

@@ -1,10 +1,9 @@
 # Trial fix change list
-# spares: spare_050_nand_0 spare_050_nand_1 spare_050_nor_0 spare_050_flop spare_050_mux spare_050_buffer
-# pairs: spare_050_flop=u_presel.r0_restart
+# spares: spare_039_nand_0 spare_039_nand_1 spare_039_nor_0 spare_039_flop spare_039_mux spare_039_buffer
+# pairs: spare_039_flop=u_presel.r0_restart
 
-# Cluster 050 lies at (55, 544) um, between the track inputs on the west edge and the framing
-# registers of the preselection. The list is written by hand for the release 1.3 netlist, whose
-# nets carry other numbers than release 1.2's.
+# Cluster 039 lies at (670, 432) um, beside the framing registers of the preselection. The list is
+# written by hand for the release 1.5 netlist, whose nets carry other numbers than release 1.3's.
 
 # Free the spare inputs from their ties
 foreach {role pins} {
@@ -16,7 +15,7 @@ foreach {role pins} {
   buffer {A}
 } {
   foreach pin $pins {
-    metal_disconnect spare_050_$role $pin
+    metal_disconnect spare_039_$role $pin
   }
 }
 
@@ -24,28 +23,28 @@ foreach {role pins} {
 metal_net trial_valid_sop_n
 metal_net trial_ready_open_n
 metal_net trial_restart_d
-metal_connect spare_050_nand_0 A net36813
-metal_connect spare_050_nand_0 B net36812
-metal_connect spare_050_nand_0 Y trial_valid_sop_n
-metal_connect spare_050_nand_1 A net36914
-metal_connect spare_050_nand_1 B u_presel.open_q
-metal_connect spare_050_nand_1 Y trial_ready_open_n
-metal_connect spare_050_nor_0 A trial_valid_sop_n
-metal_connect spare_050_nor_0 B trial_ready_open_n
-metal_connect spare_050_nor_0 Y trial_restart_d
+metal_connect spare_039_nand_0 A net37465
+metal_connect spare_039_nand_0 B net37464
+metal_connect spare_039_nand_0 Y trial_valid_sop_n
+metal_connect spare_039_nand_1 A net24659
+metal_connect spare_039_nand_1 B u_presel.open_q
+metal_connect spare_039_nand_1 Y trial_ready_open_n
+metal_connect spare_039_nor_0 A trial_valid_sop_n
+metal_connect spare_039_nor_0 B trial_ready_open_n
+metal_connect spare_039_nor_0 Y trial_restart_d
 
 # New register r0_restart on the core reset; its Q keeps feeding the scan chain
-metal_connect spare_050_flop D trial_restart_d
-metal_connect spare_050_flop RESET_B net42170
+metal_connect spare_039_flop D trial_restart_d
+metal_connect spare_039_flop RESET_B net31523
 
 # First-record flag: s1_first takes r0_first | r0_restart, through the buffer for the long net
 metal_net trial_first_or
 metal_net trial_s1_first_d
-metal_connect spare_050_mux A0 u_presel.r0_first
-metal_connect spare_050_mux A1 spare_050_flop_scan_q
-metal_connect spare_050_mux S spare_050_flop_scan_q
-metal_connect spare_050_mux X trial_first_or
-metal_connect spare_050_buffer A trial_first_or
-metal_connect spare_050_buffer X trial_s1_first_d
+metal_connect spare_039_mux A0 u_presel.r0_first
+metal_connect spare_039_mux A1 spare_039_flop_scan_q
+metal_connect spare_039_mux S spare_039_flop_scan_q
+metal_connect spare_039_mux X trial_first_or
+metal_connect spare_039_buffer A trial_first_or
+metal_connect spare_039_buffer X trial_s1_first_d
 metal_disconnect {u_presel.s1_first$_DFF_PN0_} D
 metal_connect {u_presel.s1_first$_DFF_PN0_} D trial_s1_first_d
