@@ -152,10 +152,11 @@ The list frees the used spare inputs from their ties, then connects:
 ==================  =========  ==============================================
 Spare cell          Pin        Net
 ==================  =========  ==============================================
-``nand_0``          A, B       ``net37465``, ``net37464``
-``nand_0``          Y          new ``trial_valid_sop_n``
-``nand_1``          A, B       ``net24659``, ``u_presel.open_q``
-``nand_1``          Y          new ``trial_ready_open_n``
+``nand_1``          A, B       ``net37465``, ``net37464``
+``nand_1``          Y          new ``trial_valid_sop_n``
+``oai``             A1, A2     ``net24659``
+``oai``             B1         ``u_presel.open_q``
+``oai``             Y          new ``trial_ready_open_n``
 ``nor_0``           A, B       ``trial_valid_sop_n``, ``trial_ready_open_n``
 ``nor_0``           Y          new ``trial_restart_d``
 ``flop``            D          ``trial_restart_d``
@@ -165,6 +166,11 @@ Spare cell          Pin        Net
 ``mux``             X          new ``trial_first_or``
 ``buffer``          A, X       ``trial_first_or``, new ``trial_s1_first_d``
 ==================  =========  ==============================================
+
+The O21AI with both A inputs on one net serves as a second NAND2. The
+cluster's two NAND2 abut, and with both in use the router could not take the
+first one's output clear of the second one's input (a Metal1 short and two
+spacing faults at their common edge).
 
 D of ``u_presel.s1_first`` moves from ``u_presel.r0_first`` to
 ``trial_s1_first_d``. The flop keeps CLK, SCE and SCD, and its Q still feeds

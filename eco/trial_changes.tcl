@@ -1,5 +1,5 @@
 # Trial fix change list
-# spares: spare_039_nand_0 spare_039_nand_1 spare_039_nor_0 spare_039_flop spare_039_mux spare_039_buffer
+# spares: spare_039_nand_1 spare_039_oai spare_039_nor_0 spare_039_flop spare_039_mux spare_039_buffer
 # pairs: spare_039_flop=u_presel.r0_restart
 
 # Cluster 039 lies at (670, 432) um, beside the framing registers of the preselection. The list is
@@ -7,8 +7,8 @@
 
 # Free the spare inputs from their ties
 foreach {role pins} {
-  nand_0 {A B}
   nand_1 {A B}
+  oai {A1 A2 B1}
   nor_0 {A B}
   flop {D RESET_B}
   mux {A0 A1 S}
@@ -20,15 +20,18 @@ foreach {role pins} {
 }
 
 # Restart condition: trk_valid & trk_sop & trk_ready & open_q
+# The OAI with both A inputs on trk_ready serves as the second NAND. The cluster's two NAND2 abut,
+# and with both in use the first one's output could not be routed clear of the second one's input.
 metal_net trial_valid_sop_n
 metal_net trial_ready_open_n
 metal_net trial_restart_d
-metal_connect spare_039_nand_0 A net37465
-metal_connect spare_039_nand_0 B net37464
-metal_connect spare_039_nand_0 Y trial_valid_sop_n
-metal_connect spare_039_nand_1 A net24659
-metal_connect spare_039_nand_1 B u_presel.open_q
-metal_connect spare_039_nand_1 Y trial_ready_open_n
+metal_connect spare_039_nand_1 A net37465
+metal_connect spare_039_nand_1 B net37464
+metal_connect spare_039_nand_1 Y trial_valid_sop_n
+metal_connect spare_039_oai A1 net24659
+metal_connect spare_039_oai A2 net24659
+metal_connect spare_039_oai B1 u_presel.open_q
+metal_connect spare_039_oai Y trial_ready_open_n
 metal_connect spare_039_nor_0 A trial_valid_sop_n
 metal_connect spare_039_nor_0 B trial_ready_open_n
 metal_connect spare_039_nor_0 Y trial_restart_d
