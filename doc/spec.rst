@@ -434,7 +434,11 @@ alone             stops at the next event boundary, and the cuts     ``ahb_hread
 ================  =================================================  ===========================================
 
 ``rst_n`` is asserted asynchronously and released through ``vtx_reset_sync``
-on two ``clk`` edges. ``hresetn`` is used as it comes, because an AHB-Lite
+on two ``clk`` edges. The registers that drive the table macros' enable,
+write enable and address, and the request's kind, address and data in the
+crossing, have no reset. A core reset therefore reaches those pins only
+through a ``clk`` edge, and a table write that the core had granted changes
+only its own entry. ``hresetn`` is used as it comes, because an AHB-Lite
 master releases it on an ``hclk`` edge and may start a transfer in the first
 cycle; its recovery and removal are timed on ``hclk``.
 
