@@ -263,22 +263,10 @@ to 24 ``clk`` edges, each length once in a random order, and a pulse of no
 edges rises before the next edge. After each pulse two more events must give
 the model's records, and the counters must match.
 
-On the RTL before commit b2b534a, whose assertion looked back across the
-reset, the four-state simulator reports the assertion in all four lanes after
-13 of the 25 pulses, of lengths from 0 to 22 edges, and the run fails. The
-first report comes about 10 cycles after the release of a pulse of 19
-edges::
-
-   ERROR: build/hv/old/rtl/vtx_lane.sv:853: [ProcAssertFail] concurrent assertion failed
-          Time: 132120820  Scope: balvi_vtx_tb.dut.g_lane[0].u_lane
-
-Sign-off's Verilator build of the same bench and RTL stops at the first
-failure, after the first pulse (15 edges), so the run never prints ``BENCH
-PASS``. On the current RTL the phase takes ``reset_core`` from 18,148 to
-33,162 ``clk`` cycles in Verilator, and from 0.91 s to 2.30 s of Verilator's
-time in the sign-off run ``--only design,bench`` on commit b2b534a with the
-bench change not yet committed. The twelve runs took 10.8 s together in that
-run (9.3 s before), against the 40 s that sign-off allows.
+The phase takes ``reset_core`` to 33,162 ``clk`` cycles, and the twelve runs
+to 10.8 s together in sign-off's Verilator build, against the 40 s that
+sign-off allows. Run record Release 1.5 (section Bench) shows the phase
+failing on the RTL before the mend of the lane depth assertion.
 
 Running the bench
 -----------------
@@ -577,29 +565,37 @@ Table pins across core resets
 -----------------------------
 
 ``rst_n`` can fall at any instant, also inside the cycle in which the lanes
-hold a granted table write. The table macros take their enable, write enable
-and address at the rising edge of ``clk``, so these pins must change only at
-that edge, whatever the reset does. A pin that moves between edges can make
-the macro write the request's data into an entry that software never
+hold a granted table access or stage 1 holds a pair. The table macros take
+their enable, write enable, read enable and address at the rising edge of
+``clk``, so these pins must change only at that edge, whatever the reset
+does. In every lane they are driven by the table request ``tbl_req_q``, which
+is high for one cycle while a granted table write or read is in the lanes,
+and by stage 1's pair flag ``s1_live`` (``s1_pair``), which enables both
+macros for a read while a pair is in stage 1. A pin that moves between edges
+can make a macro write the request's data into an entry that software never
 addressed. ``tb/reset_pins_tb.sv`` (module ``reset_pins_tb``) checks the pins
 directly. Because it watches the macros inside ``dut``, which the top-level
 testbench may not do, it is a testbench of its own. It uses the bench's
-AHB-Lite master and support package and the kit's models, and it holds the
-track port quiet.
+AHB-Lite master and support package and the kit's models.
 
 The testbench records the time of every rising edge of ``clk``. From the first
 edge in the power-up reset to the end of the run, a change of ``A_MEN``,
-``A_WEN`` or ``A_ADDR`` of ``u_trig_table.u_macro`` or
+``A_WEN``, ``A_REN`` or ``A_ADDR`` of ``u_trig_table.u_macro`` or
 ``u_cosh_table.u_macro`` in any lane at any other time is a failure. It is
 reported with the lane, the macro, the pin, the time and both values.
 
 Note that the check runs in zero-delay RTL simulation, so it checks when the
 pins change, not whether they meet the macro's setup and hold window. The
 wrong write itself cannot be seen there, because in a zero-delay simulation
-the pins move together and the macro only samples them at the edge.
+the pins move together and the macro only samples them at the edge. The data
+and mask pins (``A_DIN``, ``A_BM``) are not watched, and neither are the
+event buffer's macros.
 
-With the core idle and out of reset, the testbench loads all 256 entries of
-both tables with random words and then runs 40 trials:
+Write trials
+~~~~~~~~~~~~
+
+With the core idle and the track port quiet, the testbench loads all 256
+entries of both tables with random words and then runs 40 trials:
 
 #. Write one word of a random entry (``TRIG_LO``, ``TRIG_HI`` and ``COSH`` in
    turn).
@@ -616,6 +612,30 @@ both tables with random words and then runs 40 trials:
 
 At the end it reads back all 256 entries of both tables in every lane.
 
+Traffic trials
+~~~~~~~~~~~~~~
+
+The testbench then writes ``CUT_SIG`` 0x20 and ``CUT_CURV`` 0x3000, sets
+``CTRL.run`` and sends events of 4 to 32 tracks back to back, all of which
+pass the cuts, with ``cand_ready`` held at 1. It runs 40 trials in this
+traffic:
+
+#. Wait 0 to 200 ``clk`` cycles, then until an edge after which some lane's
+   ``s1_pair`` is 1.
+#. Assert ``rst_n`` within that cycle, at offsets spread as in the write
+   trials.
+#. Hold ``rst_n`` for 1 to 6 ``clk`` edges, release it between two edges, and
+   wait until ``trk_ready`` is 1.
+
+The track port keeps its record through the reset, so traffic goes on at
+once, and the rest of the cut event is discarded until the next ``trk_sop``.
+After the last trial the testbench finishes the event under way, clears
+``CTRL.run``, reads ``STATUS`` until ``idle`` is 1, and reads back all 256
+entries of both tables in every lane. The traffic writes no table.
+
+Checks
+~~~~~~
+
 =====================  ========================================================
 Check                  Rule
 =====================  ========================================================
@@ -624,49 +644,43 @@ Pins                   The pins above change only in the time step of a rising
 Written word           The write ends with ERROR or OKAY. After OKAY the word
                        holds the new value, after ERROR the old or the new
                        one, and every lane holds the same value
-Other words            Every other word holds the value last written to it
+Other words            Every other word holds the value last written to it,
+                       also after the traffic
 Read-back coverage     Every entry has been read back in every lane
+Pairs at the falls     At least half of the traffic trials assert ``rst_n``
+                       while some lane's ``s1_pair`` is 1
+Core start             ``trk_ready`` rises within 2,000 ``clk`` cycles after
+                       each release in traffic
 AHB-Lite               Every other transfer answers OKAY, and the master's
                        monitor checks the responses as in the bench
 =====================  ========================================================
 
-The run prints a line for each trial and ends with ``RESET PINS PASS``, or
-with ``RESET PINS FAIL``, the number of failed checks and the first of them,
-and a non-zero exit. It takes ``+seed=N`` (default 1) and ``+trials=N``
-(default 40).
+The run prints a line for each trial and the failed checks of each group of
+trials, with the first of them. It ends with ``RESET PINS PASS``, or with
+``RESET PINS FAIL``, the number of failed checks and the first of them, and a
+non-zero exit. It takes ``+seed=N`` (default 1), ``+trials=N`` and
+``+traffic_trials=N`` (default 40 each). It does not check the candidate
+records, which the bench's ``reset_core`` run does.
 
 ``make reset-pins`` runs it twice on the current RTL. The second run
-(``+fault=pins``) forces ``addr`` of lane 1's ``u_trig_table`` to a new value
-0.4 of a cycle after a ``clk`` edge, before the trials, and releases it at the
-next edge. That run must end with exactly one failure, on ``A_ADDR`` of that
-macro, or the target fails, so the target shows on every call that the pin
-check can fail. It is a project check.
+(``+fault=pins``) writes ``TRIG_LO`` of a random entry right after the tables
+are loaded. When lane 1 takes the granted write, the run forces ``addr`` of
+that lane's ``u_trig_table`` to another entry 0.4 of a cycle after the edge,
+while the macro is enabled for the write, and releases it in the time step of
+the next edge. The macro then writes the word at the forced entry. The run
+prints what lane 1 holds at both entries and writes both again in every lane.
+That run must end with exactly one failure, on ``A_ADDR`` of that macro, or
+the target fails, so the target shows on every call that the pin check can
+fail. It is a project check.
 
-The results below are from ``make reset-pins`` on commit b2b534a with the
-testbench not yet committed, and from the same testbench run by hand on that
-commit's parent, the RTL before the mend of the request register and the pair
-flag.
+Results
+~~~~~~~
 
-==========================  ================================================
-Run                         Result
-==========================  ================================================
-Current RTL                 Pass in 10 s. All 40 writes end with ERROR and
-                            hold the new value, and 11,556 words are read
-                            back
-``+fault=pins``             Fail as intended, on the forced pin alone:
-                            ``lane 1 u_trig_table A_ADDR changed from xx to
-                            a5, 2.661 ns after the clk edge``
-RTL before b2b534a          Fail with 640 failed checks, 16 in every trial.
-                            The fall moves ``A_MEN``, ``A_WEN`` and
-                            ``A_ADDR`` of the written macro and ``A_ADDR``
-                            of the other in all four lanes, and the writes
-                            are lost (all 40 end with ERROR and the old
-                            value)
-==========================  ================================================
-
-The first failure on the old RTL::
-
-   RESET PINS FAIL at 154662.420 ns: lane 0 u_trig_table A_MEN changed from 1 to 0, 0.094 ns after the clk edge at 154662.326 ns
+On the current RTL the run passes in about 14 s. All 40 writes end with
+ERROR and hold the new value, all 40 traffic falls find a pair in stage 1,
+and 14,628 words are read back. Run record Release 1.5 (section Bench) gives
+the runs, and those that show the pin check failing on the RTL before the
+mend and on a copy with only the pair flag's reset put back.
 
 Lockstep comparison with release 1.2
 ------------------------------------
@@ -740,6 +754,8 @@ What is not checked
   during traffic.
 * The setup and hold window of the table macros around a core reset, which a
   zero-delay simulation cannot show (`Table pins across core resets`_).
+* The table macros' data and mask pins and the event buffer's macros across a
+  core reset. ``reset-pins`` watches only the tables' enables and address.
 * A table write that ``rst_n`` catches in the lanes and that still ends with
   OKAY. At the nominal clocks every such write in ``reset-pins`` ends with
   ERROR, so the rule that OKAY leaves the new value is never exercised.

@@ -11,10 +11,17 @@ module reset_pins_tb;
   localparam longint WATCHDOG_CYCLES = 3000000;
 
   // Register map
+  localparam logic [15:0] REG_CTRL = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
+  localparam logic [15:0] REG_CUT_SIG = 16'h0008;
+  localparam logic [15:0] REG_CUT_CURV = 16'h000C;
   localparam logic [15:0] REG_LANE_SEL = 16'h0010;
   localparam logic [15:0] TRIG_BASE = 16'h1000;
   localparam logic [15:0] COSH_BASE = 16'h2000;
+
+  // Cuts of the traffic phase, as in the bench's reset_core run
+  localparam logic [7:0] TRAFFIC_CUT_SIG = 8'h20;
+  localparam logic [15:0] TRAFFIC_CUT_CURV = 16'h3000;
 
   // Clocks and resets
 
@@ -34,9 +41,13 @@ module reset_pins_tb;
     forever #(HCLK_PERIOD_NS * 0.5ns) hclk = ~hclk;
   end
 
-  // Design under test, with the track port quiet
+  // Design under test
 
+  logic trk_valid = 1'b0;
   logic trk_ready;
+  logic trk_sop = 1'b0;
+  logic trk_eop = 1'b0;
+  logic [127:0] trk_data = '0;
   logic cand_valid;
   logic cand_last;
   logic [63:0] cand_data;
@@ -59,11 +70,11 @@ module reset_pins_tb;
     .rst_n         (rst_n),
     .hclk          (hclk),
     .hresetn       (hresetn),
-    .trk_valid     (1'b0),
+    .trk_valid     (trk_valid),
     .trk_ready     (trk_ready),
-    .trk_sop       (1'b0),
-    .trk_eop       (1'b0),
-    .trk_data      ('0),
+    .trk_sop       (trk_sop),
+    .trk_eop       (trk_eop),
+    .trk_data      (trk_data),
     .cand_valid    (cand_valid),
     .cand_ready    (1'b1),
     .cand_last     (cand_last),
@@ -109,11 +120,14 @@ module reset_pins_tb;
 
   int checks_failed = 0;
   string first_failure = "";
+  string phase_failure = "";
 
   function automatic void report(string message);
     checks_failed++;
     if (first_failure == "")
       first_failure = message;
+    if (phase_failure == "")
+      phase_failure = message;
     if (checks_failed <= REPORT_LIMIT)
       $display("RESET PINS FAIL at %0t: %s", $realtime, message);
   endfunction
@@ -123,18 +137,23 @@ module reset_pins_tb;
   realtime clk_rise = -1.0;
   bit pins_on = 0;
   longint cycle = 0;
+  logic trk_ready_at_edge;
+  event clk_edge;
 
   always @(posedge clk) begin
     clk_rise = $realtime;
     pins_on = 1;
+    trk_ready_at_edge = trk_ready;
+    -> clk_edge;
     cycle++;
     if (cycle == WATCHDOG_CYCLES)
       $fatal(1, "RESET PINS FAIL watchdog expired after %0d clk cycles", WATCHDOG_CYCLES);
   end
 
-  // Macro pins of both tables in every lane
+  // Macro pins of both tables in every lane, and stage 1's pair flag
 
   int pin_changes = 0;
+  logic [LANES-1:0] stage1_pair;
 
   function automatic void pin_moved(int lane, string table_name, string pin, int width, logic [7:0] was,
                                     logic [7:0] now);
@@ -145,26 +164,32 @@ module reset_pins_tb;
   endfunction
 
   for (genvar lane = 0; lane < LANES; lane++) begin : g_pins
+    assign stage1_pair[lane] = dut.g_lane[lane].u_lane.s1_pair;
+
     for (genvar table_index = 0; table_index < 2; table_index++) begin : g_table
       localparam string TABLE_NAME = (table_index == 0) ? "u_trig_table" : "u_cosh_table";
       logic men;
       logic wen;
+      logic ren;
       logic [7:0] addr;
       logic men_before;
       logic wen_before;
+      logic ren_before;
       logic [7:0] addr_before;
 
       if (table_index == 0) begin : g_trig
         assign men = dut.g_lane[lane].u_lane.u_trig_table.u_macro.A_MEN;
         assign wen = dut.g_lane[lane].u_lane.u_trig_table.u_macro.A_WEN;
+        assign ren = dut.g_lane[lane].u_lane.u_trig_table.u_macro.A_REN;
         assign addr = dut.g_lane[lane].u_lane.u_trig_table.u_macro.A_ADDR;
       end else begin : g_cosh
         assign men = dut.g_lane[lane].u_lane.u_cosh_table.u_macro.A_MEN;
         assign wen = dut.g_lane[lane].u_lane.u_cosh_table.u_macro.A_WEN;
+        assign ren = dut.g_lane[lane].u_lane.u_cosh_table.u_macro.A_REN;
         assign addr = dut.g_lane[lane].u_lane.u_cosh_table.u_macro.A_ADDR;
       end
 
-      always @(men or wen or addr) begin
+      always @(men or wen or ren or addr) begin
         if (pins_on) begin
           pin_changes++;
           if ($realtime != clk_rise) begin
@@ -172,12 +197,15 @@ module reset_pins_tb;
               pin_moved(lane, TABLE_NAME, "A_MEN", 1, {7'd0, men_before}, {7'd0, men});
             if (wen !== wen_before)
               pin_moved(lane, TABLE_NAME, "A_WEN", 1, {7'd0, wen_before}, {7'd0, wen});
+            if (ren !== ren_before)
+              pin_moved(lane, TABLE_NAME, "A_REN", 1, {7'd0, ren_before}, {7'd0, ren});
             if (addr !== addr_before)
               pin_moved(lane, TABLE_NAME, "A_ADDR", 8, addr_before, addr);
           end
         end
         men_before = men;
         wen_before = wen;
+        ren_before = ren;
         addr_before = addr;
       end
     end
@@ -432,17 +460,247 @@ module reset_pins_tb;
     end
   endtask
 
-  // A forced change of one lane's trigonometric address between clk edges, which the pin check must report
+  // Failed checks of each phase
+  int phase_start_count = 0;
+
+  function automatic void start_phase();
+    phase_start_count = checks_failed + failures;
+    phase_failure = "";
+  endfunction
+
+  function automatic string phase_result();
+    int count = checks_failed + failures - phase_start_count;
+    return $sformatf("%0d failed check%s%s", count, (count == 1) ? "" : "s",
+                     (phase_failure == "") ? "" : {", the first: ", phase_failure});
+  endfunction
+
+  // Register writes that must answer OKAY
+  task automatic reg_write(logic [15:0] address, logic [31:0] data, string name);
+    u_ahb.add_write(address, data);
+    ahb_run();
+    if (u_ahb.aborted || u_ahb.error[0])
+      report($sformatf("write of %h to %s answered %s", data, name, u_ahb.aborted ? "nothing" : "ERROR"));
+  endtask
+
+  // Force lane 1's trigonometric address to another entry between the edges of a granted write of TRIG_LO.
+  // The pin check must report that change and nothing else.
   logic [7:0] forced;
 
   task automatic force_pin();
-    @(posedge clk);
-    #(period_ns * 0.4ns);
-    forced = (dut.g_lane[1].u_lane.u_trig_table.addr === 8'hA5) ? 8'h5A : 8'hA5;
-    $display("[%0t] forcing lane 1 u_trig_table addr to %h between clk edges", $realtime, forced);
-    force dut.g_lane[1].u_lane.u_trig_table.addr = forced;
-    @(posedge clk);
-    release dut.g_lane[1].u_lane.u_trig_table.addr;
+    int entry = int'(random_range(0, 255));
+    int other = entry ^ 8'h5A;
+    logic [31:0] old_value = word_value(entry, 0);
+    logic [31:0] new_value = ~old_value;
+    logic [31:0] entry_read;
+    logic [31:0] other_read;
+
+    forced = 8'(other);
+    u_ahb.wait_edge();
+    u_ahb.add_write(word_address(entry, 0), new_value);
+    fork
+      u_ahb.run();
+      begin
+        fork
+          wait (dut.g_lane[1].u_lane.tbl_req_q === 1'b1);
+          repeat (400) @(posedge clk);
+        join_any
+        disable fork;
+        if (dut.g_lane[1].u_lane.tbl_req_q !== 1'b1) begin
+          report($sformatf("the write of %s never reached lane 1", word_name(entry, 0)));
+        end else begin
+          #(period_ns * 0.4ns);
+          if (g_pins[1].g_table[0].men !== 1'b1 || g_pins[1].g_table[0].wen !== 1'b1 ||
+              g_pins[1].g_table[0].addr !== 8'(entry))
+            report($sformatf("lane 1 u_trig_table is not writing %s before the force", word_name(entry, 0)));
+          $display("[%0t] forcing lane 1 u_trig_table addr from %h to %h while the lanes write %s", $realtime,
+                   g_pins[1].g_table[0].addr, forced, word_name(entry, 0));
+          force dut.g_lane[1].u_lane.u_trig_table.addr = forced;
+
+          // Release after the edge's register updates, so that the change back lies in the edge's time step. The
+          // macro then takes the write at the forced entry.
+          @(posedge clk);
+          wait (dut.g_lane[1].u_lane.tbl_req_q === 1'b0);
+          release dut.g_lane[1].u_lane.u_trig_table.addr;
+        end
+      end
+    join
+    if (u_ahb.aborted || u_ahb.error[0])
+      report($sformatf("the write of %s under the forced address answered %s", word_name(entry, 0),
+                       u_ahb.aborted ? "nothing" : "ERROR"));
+
+    // Show where lane 1 took the write
+    u_ahb.add_write(REG_LANE_SEL, 1);
+    u_ahb.add_read(word_address(entry, 0));
+    u_ahb.add_read(word_address(other, 0));
+    ahb_run();
+    entry_read = u_ahb.read_data[1];
+    other_read = u_ahb.read_data[2];
+    $display("[%0t] lane 1 reads %h (%s) at %s and %h (%s) at %s", $realtime, entry_read,
+             (entry_read === new_value) ? "written" : (entry_read === old_value) ? "old" : "other",
+             word_name(entry, 0), other_read,
+             (other_read === new_value) ? "written" : (other_read === word_value(other, 0)) ? "old" : "other",
+             word_name(other, 0));
+
+    // Write both entries again in every lane, since lane 1 holds the word at the forced entry
+    reg_write(word_address(entry, 0), new_value, word_name(entry, 0));
+    reg_write(word_address(other, 0), word_value(other, 0), word_name(other, 0));
+    set_word(entry, 0, new_value);
+  endtask
+
+  // Track port
+
+  function automatic logic [127:0] passing_track();
+    logic [127:0] record = {random64(), random64()};
+    longint sigma = random_range(10, 100);
+    longint d0 = (longint'(TRAFFIC_CUT_SIG) * sigma) / 16 + 1 + random_range(0, 300);
+    longint curvature = random_range(64, longint'(TRAFFIC_CUT_CURV) - 1);
+    if (chance(50))
+      d0 = -d0;
+    if (chance(50))
+      curvature = -curvature;
+    record[15:0] = 16'(curvature);
+    record[47:32] = 16'(d0);
+    record[79:64] = 16'(random_range(-8192, 8191));
+    record[95:80] = 16'(sigma);
+    return record;
+  endfunction
+
+  // Hold a record until it is taken, also across a core reset
+  task automatic send_record(logic [127:0] record, bit sop, bit eop);
+    trk_valid <= 1'b1;
+    trk_data <= record;
+    trk_sop <= sop;
+    trk_eop <= eop;
+    do
+      @(clk_edge);
+    while (!trk_ready_at_edge);
+    trk_valid <= 1'b0;
+    trk_sop <= 1'b0;
+    trk_eop <= 1'b0;
+  endtask
+
+  // Send events of 4 to 32 passing tracks back to back, and finish the event under way once traffic_on falls
+  bit traffic_on = 0;
+  int events_sent = 0;
+
+  task automatic send_traffic();
+    while (traffic_on) begin
+      int tracks = int'(random_range(4, 32));
+      for (int k = 0; k < tracks; k++)
+        send_record(passing_track(), k == 0, k == tracks - 1);
+      events_sent++;
+    end
+  endtask
+
+  // One traffic trial: rst_n falls the given time after an edge at which some lane's stage 1 takes a pair
+  int falls = 0;
+  int falls_on_pair = 0;
+  int lane_falls[LANES];
+
+  function automatic bit pair_in_stage1();
+    return (|stage1_pair) === 1'b1;
+  endfunction
+
+  function automatic string lane_list(logic [LANES-1:0] lanes);
+    string text = "";
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane] === 1'b1)
+        text = {text, (text == "") ? "" : " ", $sformatf("%0d", lane)};
+    return (text == "") ? "none" : text;
+  endfunction
+
+  task automatic traffic_trial(int number, int lead_cycles, int offset_ps, int hold_cycles, int release_ps);
+    logic [LANES-1:0] lanes;
+    realtime fall_offset;
+    int waited = 0;
+    int cycles_up = 0;
+
+    repeat (lead_cycles) @(posedge clk);
+
+    // Probe just after each edge, once the edge's register updates are done
+    do begin
+      @(posedge clk);
+      #1ps;
+      waited++;
+    end while (!pair_in_stage1() && waited < 2000);
+    if (!pair_in_stage1()) begin
+      report($sformatf("traffic trial %0d: no lane took a pair into stage 1 in %0d cycles", number, waited));
+      return;
+    end
+
+    #((offset_ps - 1) * 1ps);
+    lanes = stage1_pair;
+    falls_on_pair += pair_in_stage1();
+    fall_offset = $realtime - clk_rise;
+    rst_n = 1'b0;
+    falls++;
+    for (int lane = 0; lane < LANES; lane++)
+      lane_falls[lane] += (lanes[lane] === 1'b1);
+    repeat (hold_cycles) @(posedge clk);
+    #(release_ps * 1ps);
+    rst_n = 1'b1;
+
+    // Wait for the core to come up
+    do begin
+      @(clk_edge);
+      cycles_up++;
+    end while (!trk_ready_at_edge && cycles_up < 2000);
+    if (!trk_ready_at_edge)
+      report($sformatf("traffic trial %0d: trk_ready still low %0d cycles after rst_n rose", number, cycles_up));
+    $display("[%0t] traffic trial %0d: rst_n fell %0.3f ns after the edge with a stage 1 pair in lanes %s, %0d %s",
+             $realtime, number, fall_offset, lane_list(lanes), hold_cycles,
+             $sformatf("cycles low, trk_ready %0d cycles after the release", cycles_up));
+  endtask
+
+  // Let rst_n fall on stage 1 pairs in running traffic. The phase writes no table.
+  task automatic run_traffic(int trials);
+    int lead_cycles[$];
+    int offsets_ps[$];
+    int holds[$];
+    int releases_ps[$];
+    int reads = 0;
+    logic [31:0] status = '0;
+
+    // Draw the trials first, so that only the track generator draws while the phase runs
+    for (int number = 0; number < trials; number++) begin
+      lead_cycles.push_back(int'(random_range(0, 200)));
+      offsets_ps.push_back(fall_offset_ps(number, trials));
+      holds.push_back(int'(random_range(1, 6)));
+      releases_ps.push_back(int'(random_range(300, clk_period_ps() - 300)));
+    end
+
+    $display("[%0t] traffic with CUT_SIG %h and CUT_CURV %h, %0d falls of rst_n on stage 1 pairs", $realtime,
+             TRAFFIC_CUT_SIG, TRAFFIC_CUT_CURV, trials);
+    reg_write(REG_CUT_SIG, {24'd0, TRAFFIC_CUT_SIG}, "CUT_SIG");
+    reg_write(REG_CUT_CURV, {16'd0, TRAFFIC_CUT_CURV}, "CUT_CURV");
+    reg_write(REG_CTRL, 32'd1, "CTRL");
+    traffic_on = 1;
+    fork
+      send_traffic();
+      begin
+        foreach (offsets_ps[number])
+          traffic_trial(number, lead_cycles[number], offsets_ps[number], holds[number], releases_ps[number]);
+        traffic_on = 0;
+      end
+    join
+
+    // Stop the scheduler, so that the core stays idle for the read-back
+    reg_write(REG_CTRL, 32'd0, "CTRL");
+    while (status[0] !== 1'b1 && reads < 400) begin
+      u_ahb.add_read(REG_STATUS);
+      ahb_run();
+      status = u_ahb.read_data[0];
+      reads++;
+    end
+    if (status[0] !== 1'b1)
+      report($sformatf("STATUS.idle still reads %b after %0d reads", status[0], reads));
+    u_ahb.wait_edge(8);
+
+    $display("[%0t] %0d events sent; %0d of %0d falls with a pair in stage 1 (lanes 0 to 3: %0d, %0d, %0d, %0d)",
+             $realtime, events_sent, falls_on_pair, falls, lane_falls[0], lane_falls[1], lane_falls[2],
+             lane_falls[3]);
+    if (falls_on_pair == 0 || falls_on_pair * 2 < trials)
+      report($sformatf("only %0d of %0d falls in traffic found a pair in stage 1", falls_on_pair, trials));
   endtask
 
   // Main sequence
@@ -451,16 +709,19 @@ module reset_pins_tb;
     string fault;
     int seed;
     int trials;
+    int traffic_trials;
     fault = "";
     seed = 1;
     trials = 40;
+    traffic_trials = 40;
     void'($value$plusargs("fault=%s", fault));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("trials=%d", trials));
+    void'($value$plusargs("traffic_trials=%d", traffic_trials));
     random_seed(seed);
     $timeformat(-9, 3, " ns", 12);
-    $display("[%0t] table pins across core resets, clk period %0.3f ns, seed %0d, %0d trials%s", $realtime, period_ns,
-             seed, trials, (fault == "") ? "" : {", fault ", fault});
+    $display("[%0t] table pins across core resets, clk period %0.3f ns, seed %0d, %0d write and %0d traffic trials%s",
+             $realtime, period_ns, seed, trials, traffic_trials, (fault == "") ? "" : {", fault ", fault});
 
     // Power-up resets
     #1ns;
@@ -479,6 +740,8 @@ module reset_pins_tb;
     else if (fault != "")
       report($sformatf("unknown fault %s", fault));
 
+    // Run the write trials at an idle core
+    start_phase();
     run_trials(trials);
 
     $display("[%0t] reading back all 256 entries in every lane", $realtime);
@@ -493,8 +756,19 @@ module reset_pins_tb;
                        pin_changes));
     if (answered_error + answered_okay != trials)
       report($sformatf("%0d of %0d trials got an answer", answered_error + answered_okay, trials));
+    $display("[%0t] write trials: %s", $realtime, phase_result());
+
+    // Run the traffic trials and read every table back
+    start_phase();
+    run_traffic(traffic_trials);
+    $display("[%0t] reading back all 256 entries in every lane after the traffic", $realtime);
+    read_all();
+    $display("[%0t] %0d words read back and %0d pin changes watched in all", $realtime, words_read, pin_changes);
+    $display("[%0t] traffic trials: %s", $realtime, phase_result());
+
     if (checks_failed + failures > 0) begin
-      string count = $sformatf("%0d failed check%s", checks_failed + failures, (checks_failed + failures > 1) ? "s" : "");
+      string count;
+      count = $sformatf("%0d failed check%s", checks_failed + failures, (checks_failed + failures > 1) ? "s" : "");
       $error("%s", count);
       $display("RESET PINS FAIL %s, the first: %s", count, (first_failure != "") ? first_failure : "in the bus monitor");
     end else begin
