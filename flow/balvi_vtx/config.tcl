@@ -113,11 +113,13 @@ set eco_rounds 2
 # banks nearly double the trunk nets, and five rounds then left three nets with long jogs.
 set trunk_access_sites 40
 set trunk_access_rows 2
-set trunk_access_rounds 8
+set trunk_access_rounds 12
 # Narrow trunk pieces this far from every pin are jogs in a run, fenced by this half width and half
-# height on their layer while their net is routed again
+# height on their layer while their net is routed again. The fence spans the tracks on both sides
+# of the jog (2.52 um apart on Metal5): a lower one let the run step round its edge on the same
+# two tracks, round after round.
 set trunk_fence_reach 3.0
-set trunk_fence_size {1.5 1.2}
+set trunk_fence_size {1.5 3.0}
 # A net's jogs within this reach of each other share one fence, stretched this far for each round
 # in which the jog came back
 set trunk_fence_join 12.0
