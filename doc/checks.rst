@@ -280,9 +280,11 @@ trunk slew 0.305 ns.
 The stage also fences narrow jogs in the middle of a trunk run, where the
 router stepped round the Metal5 pad of a supply via at less than the rule's
 width. A pin-access piece that reaches more than 3.0 um past the nearest pin
-of its net is taken for such a jog. It gets an obstruction of 3.0 x 2.4 um
+of its net is taken for such a jog. It gets an obstruction of 3.0 x 6.0 um
 on its layer, centred on the piece, while its net is routed again, and the
-obstruction is removed after.
+obstruction is removed after. The obstruction covers the tracks on both
+sides of the jog, which lie 2.52 um apart on Metal5, so that the run cannot
+step round its edge between the same two tracks.
 
 A net that is routed again keeps the fences of its earlier rounds, because
 without them the router brought its old jogs back. Jogs of one net on one
@@ -291,9 +293,8 @@ fence over all of them. That fence is stretched by 8 um
 (``trunk_fence_step``) at each end, in the direction in which the jog slid,
 for every further round in which the jog came back. Before the fences were
 kept and joined, one trunk net of lane 1 kept a narrow Metal5 jog that slid
-one track along in every round. The stage runs up to 8 rounds of moves,
-fences and routing (``trunk_access_rounds`` in ``flow/balvi_vtx/config.tcl``),
-and the layouts up to release 1.2 were made with 5.
+one track along in every round. The stage runs up to 12 rounds of moves,
+fences and routing (``trunk_access_rounds`` in ``flow/balvi_vtx/config.tcl``).
 
 The router keeps the rule's spacing from signal wire, but not always from
 supply metal: in release 1.3 it put trunk wire of a gated tree 0.417 um from
@@ -308,7 +309,9 @@ record Release 1.1). On the release 1.2 layout the first round found 39
 trunk nets with access past 0.96 um, and the fifth found none, with the
 longest piece at 0.89 um (run record Release 1.2). The gated trees of release
 1.3 take the trunk from 1,047 to 2,108 nets, and up to seven rounds are
-needed (run record Release 1.3).
+needed (run record Release 1.3). On the release 1.5 netlist, fences of
+2.4 um height left one region root with a jog after eight rounds, and those
+of 6.0 um cleared it in six (run record Release 1.5, section Layout).
 
 Bad copies
 ~~~~~~~~~~

@@ -291,68 +291,57 @@ choices. Sign-off builds the same runs with Verilator.
 Results
 -------
 
-On the current RTL every run passes, with Verilator in the sign-off run
-``--only lock,design,bench`` and in the four-state simulator with
-``make bench``. The CPU times are Verilator's, on commit 5763580 with the bench
-changes described here, which are not yet committed.
+On the current RTL every run passes, in Verilator in sign-off's ``bench``
+check and in the four-state simulator with ``make bench``. The CPU times
+are Verilator's, from the release 1.5 record run (run record Release 1.5).
 
 ==================  ========  ==============  ==============================
 Run                 Result    CPU time (s)    Figure
 ==================  ========  ==============  ==============================
-``workload``        pass      0.44            ``event_cycles`` 144
-``latency``         pass      0.23            ``latency_cycles`` 32
-``random_tables``   pass      0.44
-``stalls``          pass      0.34
-``sizes``           pass      0.14
-``mixed``           pass      0.26
-``reset_core``      pass      0.22
-``reset_fabric``    pass      0.25
-``tables``          pass      0.59
-``saturate``        pass      0.17
-``geometry``        pass      0.13
-``round_boundary``  pass      0.20
+``workload``        pass      0.92            ``event_cycles`` 144
+``latency``         pass      0.53            ``latency_cycles`` 32
+``random_tables``   pass      0.86
+``stalls``          pass      0.58
+``sizes``           pass      0.29
+``mixed``           pass      0.45
+``reset_core``      pass      1.20
+``reset_fabric``    pass      0.42
+``tables``          pass      1.06
+``saturate``        pass      0.33
+``geometry``        pass      0.25
+``round_boundary``  pass      0.27
 ==================  ========  ==============  ==============================
 
-The runs take 3.4 s of simulation together, against the 40 s that
+The runs take 7.2 s of simulation together, against the 40 s that
 sign-off allows.
 
 Events that wait for the credit show a latency of 36 cycles against the
 estimate, which puts the design's credit path at 8 cycles, 4 more than the
 bench assumes.
 
-The counter reads of ``mixed`` and ``reset_core`` were added for release 1.4.
-With them every run passes on the release 1.3 RTL in the sign-off run
-``--only bench,coverage -j 1`` and with ``make bench``, on commit 8213120 with
-the bench changes not yet committed (run record Release 1.4). Sign-off's
-figures are unchanged, ``event_cycles`` 144 and ``latency_cycles`` 32, and
-the twelve runs took 10.9 s of Verilator's time together, against the 40 s
-that sign-off allows. The times follow the machine's load, which was high:
-``workload``, unchanged, took 1.47 s in that run and 0.90 s in an earlier
-one, and the committed bench took 7.8 s together on the same machine. The
-``workload`` run prints the same lines at the same times in both simulators as
-it did before, with 27,052 ``clk`` and 7,211 ``hclk`` cycles, so the stream
-window of the power check is unchanged. Only ``mixed`` and ``reset_core``
-print new lines:
+The ``workload`` run has 27,052 ``clk`` and 7,211 ``hclk`` cycles, which
+set the stream window of the power check. The counter reads of ``mixed`` and
+``reset_core`` give these figures:
 
 ==================  ============================================================
 Run                 Counter reads
 ==================  ============================================================
-``mixed``           1,040 reads while the events ran. ``EVENTS`` took all 60
-                    counts, 159 reads returned a count behind the core's, and
-                    the oldest value read was 8.4 ``hclk`` cycles old, against
-                    the limit of 16. The run now ends at ``clk`` cycle 11,963
-                    rather than 11,952, because the last reads finish after the
-                    last event
-``reset_core``      512 reads around the eight releases, every one 0. The run
-                    now ends at ``clk`` cycle 18,148 in Verilator (11,970
-                    before) and 18,219 in the four-state simulator (12,083)
+``mixed``           1,040 reads while the events run. ``EVENTS`` takes all 60
+                    counts, 159 reads return a count behind the core's, and
+                    the oldest value read is 8.4 ``hclk`` cycles old, against
+                    the limit of 16
+``reset_core``      512 reads around the eight releases, every one 0. With
+                    the short pulses after them the run ends at ``clk`` cycle
+                    33,162 in Verilator
 ==================  ============================================================
 
 Coverage
 --------
 
 Sign-off measures line and branch coverage of the RTL over all twelve runs
-and asks for 90% of each. The figures below come from the sign-off run
+and asks for 90% of each. In the release 1.5 record run the bench covers 889
+of 889 lines and 354 of 355 branches, all but the saturation of
+``GEOM_REJECTS`` (``vtx_merge.sv``). The figures below come from the sign-off run
 ``--only coverage -j 4`` on commit 5763580, first with the bench as committed
 and then with the bench changes described above, which are not yet committed.
 
@@ -446,14 +435,13 @@ The survivors left change no output that any input can reach:
 =========================================  ========================================
 Mutant (seed)                              Why no input shows it
 =========================================  ========================================
-``tbl_req`` never reset, ``vtx_cdc`` (1)   The core reset holds for two ``clk``
-                                           edges, and ``tbl_req`` falls at the
-                                           first. Only a pulse on ``rst_n``
-                                           shorter than a ``clk`` cycle with
-                                           ``test_mode`` at 1 lets a lane see it,
-                                           and the lane then reads trigonometric
-                                           entry 0, an answer that nobody waits
-                                           for.
+``tbl_req`` never reset, ``vtx_cdc`` (1)   A core reset in the cycle in which
+                                           ``tbl_req`` is high holds it high
+                                           until the reset ends, and the lanes
+                                           repeat the granted access at every
+                                           edge. A write writes the same word
+                                           into its own entry again, and the
+                                           lanes' reset drops a read's answer.
 Shift and flags delay line of lane 1       The values reach the list only with an
 never reset, ``vtx_delay`` (1)             insert, whose own delay line is reset,
                                            and they are replaced 14 cycles after
@@ -470,7 +458,10 @@ held during writes,                        macro's read register, which no pair
                                            own access).
 =========================================  ========================================
 
-The clock gates of release 1.3 changed the RTL and so the draw. Its record run
+The RTL of release 1.5 changed the draw again, and its record run caught 29
+of 30 mutants over all modules and 20 of 20 in the control logic. The one
+survivor is ``tbl_req`` never reset (above). The clock gates of release 1.3
+had changed the RTL and the draw too. Its record run
 caught 29 of 30 mutants over all modules and 18 of 20 in the control logic
 (run record Release 1.3). Two survivors are release 1.2's in ``vtx_cdc``
 (``tbl_req`` never reset, and the ``tbl_write`` case match stuck at 1, which

@@ -66,6 +66,12 @@ with fill                         timed with the fill grounded (generated)
 Release 1.4 margins   010180c     The two margin analyses and the nets that read
 and nets                          too little resistance, on the filled layout
                                   (generated)
+Release 1.5           81281d2     Table macro pins only at clk edges across a
+                                  core reset, lane depth assertion after short
+                                  resets, new layout, trunk fences over both
+                                  tracks; ``SIGNOFF OPEN`` on the density items
+Release 1.5 slack     81281d2     Sign-off's worst 100 setup and hold endpoints
+comparison                        against the flow's (generated)
 ====================  ==========  ==================================================
 
 Run table
