@@ -579,11 +579,10 @@ Make such a change in this order:
 ``make metal-trial`` does all of this for the trial change (``eco/``), in a
 copy of the committed project, on the release layout. The trial adds one register
 to the preselection and changes the condition that marks a record as the
-first of its event. It used one spare flop, two NAND2, a NOR2, the MUX2 and
-the BUF8 of cluster 050, and passed every project check and sign-off with
-the metal-only configuration on the release 1.2 layout and again on the
-release 1.3 layout (run records Release 1.2 and Release 1.3, section Trial
-change).
+first of its event. On the release 1.5 layout it uses one spare flop, a
+NAND2, an O21AI wired as a NAND2, a NOR2, the MUX2 and the BUF8 of cluster
+039, and its sign-off with the metal-only configuration ended as the
+block's (run record Release 1.5, section Trial change).
 The first sign-off of a configuration must run with ``--record``, which
 writes its row to ``runs/signoff.csv``; without that row the ``record``
 check fails.
