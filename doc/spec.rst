@@ -409,8 +409,8 @@ lag that the interface gives (section STATUS). ``GEOM_REJECTS`` and
 ``EVENTS`` are counted in the core and copied into the fabric, and a read
 returns a value at most 16 ``hclk`` cycles old. A fabric reset does not clear
 the counters, but a read in the first 16 ``hclk`` cycles after ``hresetn``
-rises may return 0 or a count of at most 16 ``hclk`` cycles before
-``hresetn`` fell.
+rises may return 0 or a count that the core held between 16 ``hclk``
+cycles before ``hresetn`` fell and one ``hclk`` cycle after.
 
 Resets
 ------

@@ -8,13 +8,16 @@ at the same time on four statements that the design did not meet, and give
 the rules that a reader had to guess (commit e620549). Those changes are
 documents alone.
 
-The release layout was built from a clean checkout of commit 96eb092 into an
+The release layout was built from a clean checkout of commit 81281d2 into an
 empty build folder with ``LAYOUT_THREADS=8``, and signed off there by ``make
-signoff SIGNOFF_FLAGS=--record`` (section Sign-off). A first layout of the
-same inputs in the working tree gave the same netlist and the same
-``6_final.def`` bit for bit. The commits after 96eb092 add the regenerated
-spare map and clock gate banks, the records and documents, none of them an
-input of the layout.
+signoff SIGNOFF_FLAGS=--record`` (section Sign-off). A first record run from
+a clean checkout of commit 96eb092 failed the project's trunk check, which
+commit 81281d2 mends (section Layout). The layout in the working tree's
+build folder and the one of the CI run on a clean clone of commit cd4f7b9
+have the same synthesized netlist and the same ``6_final.def`` as the
+release layout, bit for bit (their MD5 sums compared). The commits after
+81281d2 add the regenerated spare map and clock gate banks, the records and
+documents, none of them an input of the layout.
 
 Faults
 ------
