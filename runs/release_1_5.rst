@@ -169,7 +169,11 @@ ended with every project check passing and with::
 lists with ``tool:`` reasons. They were run again and fail as in release
 1.4: every failing window straddles the notch, and the deck's own ratios
 over the block's part are 34.2% to 38.9% of Activ and 28.9% to 48.1% of
-metal.
+metal. They were tried once more with ``signoff run signoff/balvi_vtx.toml
+--only drc`` (sign-off 1.6d, 1,576 s) on the working tree's build of the
+same layout, whose ``6_final.def`` matches the release's, and ended ``OPEN``
+on the same seven items: eight windows each for Activ and Metal1 to Metal3,
+seven for Metal4 and Metal5, and the global TopMetal2 density.
 
 ==============================  ===================  ===================
 Figure                          Release 1.4          Release 1.5
