@@ -148,6 +148,23 @@ fill-fault: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_fill.gds
 	@grep "^FAIL" $(FILL_FAULT_DIR)/density.rpt
 	@echo "[fill] the stage failed the thin Metal2 fill on its density, as it must"
 
+# See the fill stage fail its own width and spacing check when the rules ask more than its TopMetal1 draws
+FILL_RULE_DIR ?= $(BUILD_DIR)/fill_rule_fault
+.PHONY: fill-rule-fault
+fill-rule-fault: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_fill.gds
+	@rm -rf $(FILL_RULE_DIR); mkdir -p $(FILL_RULE_DIR)
+	@$(FILL_PYTHON) -c 'import json, sys; settings = json.load(open(sys.argv[1])); rule = settings["metal"]["TopMetal1"]; \
+	  rule["rule_width"], rule["rule_space"] = 6.0, 3.5; json.dump(settings, open(sys.argv[2], "w"), indent=1)' \
+	  $(FLOW_DIR)/fill.json $(FILL_RULE_DIR)/fill.json
+	@echo "[fill] filling TopMetal1 for rules of 6.0 um width and 3.5 um spacing, drawn to 5.0 and 3.0, in $(FILL_RULE_DIR)"
+	@if FILL_LAYERS=TopMetal1 FILL_THREADS=1 $(FILL_PYTHON) scripts/fill.py $(BUILD_DIR)/6_final.gds $(FILL_RULE_DIR)/fill.json \
+	  $(BUILD_DIR)/7_clock_wires.txt $(FILL_RULE_DIR)/7_fill.gds $(FILL_RULE_DIR)/density.rpt $(FILL_RULE_DIR)/shapes.txt \
+	  > $(FILL_RULE_DIR)/fill.log 2>&1; then echo "[fill] ERROR: the stage passed fill under its rules"; exit 1; fi
+	@grep -q "^FAIL  TopMetal1 fill width" $(FILL_RULE_DIR)/density.rpt && grep -q "^FAIL  TopMetal1 fill space" $(FILL_RULE_DIR)/density.rpt || \
+	  { tail -5 $(FILL_RULE_DIR)/fill.log; echo "[fill] ERROR: the stage failed, but not on TopMetal1's width and spacing"; exit 1; }
+	@grep "^FAIL" $(FILL_RULE_DIR)/density.rpt
+	@echo "[fill] the stage failed the TopMetal1 fill on its width and spacing, as it must"
+
 # Floorplan, spare and scan check on the final layout
 PLACED_DEF ?= $(BUILD_DIR)/3_place.def
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
@@ -209,7 +226,7 @@ signoff: all
 .PHONY: tidy
 tidy:
 	@before=$$(du -sm $(BUILD_DIR) $(SIGNOFF_OUT) 2>/dev/null | awk '{sum += $$1} END {print sum}'); \
-	find $(BUILD_DIR)/trunk_faults $(BUILD_DIR)/metal_fault $(BUILD_DIR)/metal_antenna $(BUILD_DIR)/fill_fault \
+	find $(BUILD_DIR)/trunk_faults $(BUILD_DIR)/metal_fault $(BUILD_DIR)/metal_antenna $(BUILD_DIR)/fill_fault $(BUILD_DIR)/fill_rule_fault \
 	  \( -name '*.odb' -o -name '*.def' -o -name '*.gds' -o -name '*.spef' -o -name 'shapes.txt' -o -name 'fill_shapes.txt' \) \
 	  -delete 2>/dev/null; \
 	find $(SIGNOFF_OUT) -name '*.gds' -delete 2>/dev/null; \
@@ -220,7 +237,7 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-PROJECT_FILL_CHECKS ?= fill-fault
+PROJECT_FILL_CHECKS ?= fill-fault fill-rule-fault
 project-checks: $(PROJECT_FILL_CHECKS) check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim reset-pins \
   lockstep lockstep-fault equiv
 

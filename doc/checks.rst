@@ -1007,6 +1007,17 @@ are deleted, if any figure lies outside its bounds. Its report
 (``reports/7_fill.density.rpt``) gives each layer's shapes, density before
 and after fill, and the least and greatest window.
 
+The stage also measures each metal layer's finished fill against the kit's
+filler width, in a straight line and across corners as the kit's rules do
+(``M1Fil.a1`` to ``M5Fil.a1`` and ``TM1Fil.a``), and against the kit's filler
+spacing (``rule_width`` and ``rule_space`` in ``fill.json``), and fails on
+any place that breaks either. A second table
+of the report gives, for each metal layer, the pieces that were narrow after
+the opening (``narrow``), the boxes that replaced them (``boxed``; a narrow
+piece with no box of the width inside it is dropped), and the width and space
+faults left, which must be 0. Lines that start with ``narrow`` give up to
+four of each layer's narrow pieces, spread along x.
+
 This check stands in for two kinds of the kit deck's items, which sign-off's
 ``drc`` check cannot judge on this block and ``signoff/pending`` lists with
 a reason that starts with ``tool:``. The deck measures each window that
@@ -1019,12 +1030,15 @@ block leaves to the chip.
 ``make fill-fault`` runs the stage on Metal2 alone with a settings copy that
 keeps no piece under 5 um, and requires it to fail on Metal2's global
 density. On the release 1.4 layout it failed at 14.15% against the minimum
-of 35% (run record Release 1.4).
+of 35% (run record Release 1.4). ``make fill-rule-fault`` runs the stage on
+TopMetal1 alone with a settings copy whose rules ask 6.0 um of width and
+3.5 um of spacing, where the stage draws 5.0 and 3.0 um, and requires it to
+fail on both (run record Release 1.6).
 
 In sign-off and CI
 ------------------
 
-``make project-checks`` runs the fill stage's bad settings copy, the floorplan check and its two bad layouts,
+``make project-checks`` runs the fill stage's two bad settings copies, the floorplan check and its two bad layouts,
 the metal-only stage's bad change list and antenna mend, the clock and trunk
 checks with the trunk check's bad copies, the SRAM check, the scan and reset
 simulations, the lockstep comparison with release 1.2 and its planted fault

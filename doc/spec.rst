@@ -843,7 +843,13 @@ Each metal layer's grid of boxes is laid over the free area of that layer,
 which is the block's area less every drawn shape grown by the fill spacing
 (0.42 um on Metal1 to Metal5, 3.0 um on TopMetal1). Every piece of a box
 that falls in the free area is kept if it is at least 1.0 um wide (5.0 um on
-TopMetal1), and a piece nearer than the spacing to another is dropped. Boxes
+TopMetal1), and a piece nearer than the spacing to another is dropped. Width
+is measured as the kit's filler width rules measure it, in a straight line
+and across corners too, so a piece whose parts meet only at a corner or
+overlap there by less than the width, or that touches itself at a point, is
+cut back to the largest box inside it that is the width or more both ways.
+The fill stage measures its finished fill again and fails on any place
+narrower than the width or nearer than the spacing. Boxes
 are long in the layer's routing direction, and the grids are anchored at the
 block's origin, so the same layout always gets the same fill. Activ and
 GatPoly fill are whole boxes that lie entirely in the free area, 3.0 um

@@ -93,16 +93,75 @@ def metal_fill(layout, top, name, rule, settings, area, macros):
     if not rule["over_macros"]:
         blocked += macros.sized(microns(settings["macro_keepout"]))
     free = area - blocked
-    half = microns(rule["min_width"]) // 2
+    width = microns(rule["min_width"])
+    half = width // 2
     fill = (free & pattern(area, rule["box"], rule["pitch"])).sized(-half).sized(half)
     fill.merged_semantics = True
     fill = fill.merged()
 
+    # The opening leaves no neck narrower than min_width along x or y, but a piece can still be
+    # narrow across a diagonal (two parts that overlap at a corner) or touch itself at a point.
+    # Such a piece is cut back to the largest box inside it that is min_width wide both ways.
+    narrow = fill.interacting(width_faults(fill, width))
+    boxes = db.Region()
+    for polygon in narrow.each():
+        box = largest_box(polygon, width)
+        if box is not None:
+            boxes.insert(box)
+    fill = (fill - narrow) + boxes
+
     # Drop pieces that the opening left closer than the fill spacing
-    close = fill.space_check(microns(rule["fill_space"])).polygons()
+    close = fill.space_check(microns(rule["fill_space"]), False, db.Metrics.Euclidian).polygons()
     if not close.is_empty():
         fill -= fill.interacting(close)
-    return fill
+    # A few of the narrow pieces' centres, spread along x, where the kit's decks are run on a cut
+    centres = sorted((polygon.bbox().center().x, polygon.bbox().center().y) for polygon in narrow.each())
+    picks = sorted({int(share * (len(centres) - 1)) for share in (0.0, 1 / 3, 2 / 3, 1.0)}) if centres else []
+    counts = {"narrow": narrow.count(), "boxed": boxes.count(), "places": [centres[index] for index in picks]}
+    return fill, counts
+
+
+def width_faults(region, width):
+    """Places where a piece is narrower than width, measured as a straight line (Euclidean),
+    across corners too and where a piece touches itself or another at a point."""
+    return width_check(region, width).polygons(1)
+
+
+def width_check(region, width):
+    region = region.dup()
+    region.merged_semantics = True
+    region.min_coherence = False
+    return region.width_check(width, False, db.Metrics.Euclidian)
+
+
+def largest_box(polygon, width):
+    """The largest axis-parallel box inside a Manhattan polygon whose sides are both width or more."""
+    points = [point for edge in polygon.each_edge() for point in (edge.p1, edge.p2)]
+    xs = sorted({point.x for point in points})
+    ys = sorted({point.y for point in points})
+    inside = [[polygon.inside(db.Point((xs[i] + xs[i + 1]) // 2, (ys[j] + ys[j + 1]) // 2))
+               for j in range(len(ys) - 1)] for i in range(len(xs) - 1)]
+    best, best_area = None, 0
+    for left in range(len(xs) - 1):
+        rows = [True] * (len(ys) - 1)
+        for right in range(left, len(xs) - 1):
+            rows = [row and inside[right][j] for j, row in enumerate(rows)]
+            span = xs[right + 1] - xs[left]
+            if span < width:
+                continue
+            bottom = 0
+            while bottom < len(rows):
+                if not rows[bottom]:
+                    bottom += 1
+                    continue
+                top = bottom
+                while top + 1 < len(rows) and rows[top + 1]:
+                    top += 1
+                height = ys[top + 1] - ys[bottom]
+                if height >= width and span * height > best_area:
+                    best, best_area = db.Box(xs[left], ys[bottom], xs[right + 1], ys[top + 1]), span * height
+                bottom = top + 1
+    return best
 
 
 def feol_fill(layout, top, settings, area, macros):
@@ -167,13 +226,16 @@ def work(job):
     if name == "feol":
         activ, poly = feol_fill(layout, top, settings, area, macros)
         for layer, number, fill in (("Activ", 1, activ), ("GatPoly", 5, poly)):
-            results[layer] = (number, fill, density(layout, top, number, fill, whole))
+            results[layer] = (number, fill, density(layout, top, number, fill, whole), None)
     else:
         rule = settings["metal"][name]
-        fill = metal_fill(layout, top, name, rule, settings, area, macros)
-        results[name] = (rule["gds"][0], fill, density(layout, top, rule["gds"][0], fill, whole))
+        fill, counts = metal_fill(layout, top, name, rule, settings, area, macros)
+        # The finished fill, measured against the kit's filler width and spacing (rule_width, rule_space)
+        counts["width_faults"] = width_check(fill, microns(rule["rule_width"])).count()
+        counts["space_faults"] = fill.space_check(microns(rule["rule_space"]), False, db.Metrics.Euclidian).count()
+        results[name] = (rule["gds"][0], fill, density(layout, top, rule["gds"][0], fill, whole), counts)
     print(f"fill: {name} done in {time.time() - started:.0f} s", flush=True)
-    return {layer: (number, [str(polygon) for polygon in fill.each()], figures) for layer, (number, fill, figures) in results.items()}
+    return {layer: (value[0], [str(polygon) for polygon in value[1].each()], *value[2:]) for layer, value in results.items()}
 
 
 def main():
@@ -199,7 +261,7 @@ def main():
     order = [layer for layer in ["Activ", "GatPoly"] + list(settings["metal"]) if layer in results]
     with open(shapes_file, "w") as shapes:
         for layer in order:
-            number, polygons, _ = results[layer]
+            number, polygons, _, _ = results[layer]
             index = layout.layer(number, settings["fill_datatype"])
             for text in polygons:
                 polygon = db.Polygon.from_s(text)
@@ -217,13 +279,31 @@ def main():
     with open(report_file, "w") as report:
         report.write(f"{'layer':10s} {'shapes':>8s} {'before':>7s} {'after':>7s} {'window min':>10s} {'window max':>10s}\n")
         for layer in order:
-            _, polygons, (before, after, low, high) = results[layer]
+            _, polygons, (before, after, low, high), _ = results[layer]
             report.write(f"{layer:10s} {len(polygons):8d} {100 * before:6.2f}% {100 * after:6.2f}% {100 * low:9.2f}% {100 * high:9.2f}%\n")
             bounds = settings["density"][layer]
             for kind, value in (("global", after), ("window", low), ("window", high)):
                 least, most = bounds.get(kind, [0.0, 1.0])
                 if not least <= value <= most:
                     faults.append(f"{layer} {kind} density {100 * value:.2f}% outside {100 * least:.0f}% to {100 * most:.0f}%")
+        # Metal pieces cut back to a box, and what the finished fill still breaks of its own widths and spacing
+        report.write(f"\n{'layer':10s} {'narrow':>8s} {'boxed':>8s} {'width':>8s} {'space':>8s}\n")
+        for layer in order:
+            counts = results[layer][3]
+            if counts is None:
+                continue
+            report.write(f"{layer:10s} {counts['narrow']:8d} {counts['boxed']:8d} {counts['width_faults']:8d} {counts['space_faults']:8d}\n")
+            rule = settings["metal"][layer]
+            if counts["width_faults"]:
+                faults.append(f"{layer} fill width: {counts['width_faults']} places under {rule['rule_width']} um")
+            if counts["space_faults"]:
+                faults.append(f"{layer} fill space: {counts['space_faults']} places under {rule['rule_space']} um")
+        report.write("\n")
+        for layer in order:
+            counts = results[layer][3]
+            for x, y in counts["places"] if counts else []:
+                report.write(f"narrow {layer} {x / 1000:.3f} {y / 1000:.3f}\n")
+        report.write("\n")
         for fault in faults:
             report.write(f"FAIL  {fault}\n")
         report.write(f"result: {'FAIL' if faults else 'pass'}\n")
@@ -233,7 +313,7 @@ def main():
     print(f"fill: wrote {gds_out} in {time.time() - started:.0f} s with {threads} processes, "
           f"largest process {peak / 1e6:.1f} GB, {size:.0f} MB written", flush=True)
     if faults:
-        print(f"fill: FAIL, {len(faults)} density bounds missed")
+        print(f"fill: FAIL, {len(faults)} bounds missed")
         sys.exit(1)
 
 
