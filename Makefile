@@ -165,6 +165,25 @@ fill-rule-fault: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_fill.gds
 	@grep "^FAIL" $(FILL_RULE_DIR)/density.rpt
 	@echo "[fill] the stage failed the TopMetal1 fill on its width and spacing, as it must"
 
+# The kit's decks on the filled GDS: its main and maximal decks on a cut round each place of
+# drc_places.json and each place where the fill stage cut a narrow piece back, and its maximal
+# deck, which holds the fill's widths and spacings, on every fill shape of the block alone.
+# fill-drc-fault plants a narrow Metal2 piece and two Metal3 pieces that meet at a corner, and
+# requires both runs to find them.
+FILL_DRC_DIR ?= $(BUILD_DIR)/fill_drc
+FILL_DRC_THREADS ?= 4
+FILL_DRC_INPUTS = $(BUILD_DIR)/7_fill.gds $(FLOW_DIR)/drc_places.json $(BUILD_DIR)/reports/7_fill.density.rpt
+.PHONY: fill-drc fill-drc-fault
+fill-drc: $(BUILD_DIR)/7_fill.gds
+	@rm -rf $(FILL_DRC_DIR)/cuts $(FILL_DRC_DIR)/fill
+	DRC_THREADS=$(FILL_DRC_THREADS) $(FILL_PYTHON) scripts/fill_drc.py cuts $(FILL_DRC_INPUTS) $(FILL_DRC_DIR)/cuts
+	DRC_THREADS=$(FILL_DRC_THREADS) $(FILL_PYTHON) scripts/fill_drc.py fill $(BUILD_DIR)/7_fill.gds $(FILL_DRC_DIR)/fill
+
+fill-drc-fault: $(BUILD_DIR)/7_fill.gds
+	@rm -rf $(FILL_DRC_DIR)/planted_cuts $(FILL_DRC_DIR)/planted_fill
+	DRC_THREADS=$(FILL_DRC_THREADS) $(FILL_PYTHON) scripts/fill_drc.py cuts $(FILL_DRC_INPUTS) $(FILL_DRC_DIR)/planted_cuts --plant
+	DRC_THREADS=$(FILL_DRC_THREADS) $(FILL_PYTHON) scripts/fill_drc.py fill $(BUILD_DIR)/7_fill.gds $(FILL_DRC_DIR)/planted_fill --plant
+
 # Floorplan, spare and scan check on the final layout
 PLACED_DEF ?= $(BUILD_DIR)/3_place.def
 FINAL_DEF ?= $(BUILD_DIR)/6_final.def
@@ -226,7 +245,7 @@ signoff: all
 .PHONY: tidy
 tidy:
 	@before=$$(du -sm $(BUILD_DIR) $(SIGNOFF_OUT) 2>/dev/null | awk '{sum += $$1} END {print sum}'); \
-	find $(BUILD_DIR)/trunk_faults $(BUILD_DIR)/metal_fault $(BUILD_DIR)/metal_antenna $(BUILD_DIR)/fill_fault $(BUILD_DIR)/fill_rule_fault \
+	find $(BUILD_DIR)/trunk_faults $(BUILD_DIR)/metal_fault $(BUILD_DIR)/metal_antenna $(BUILD_DIR)/fill_fault $(BUILD_DIR)/fill_rule_fault $(BUILD_DIR)/fill_drc \
 	  \( -name '*.odb' -o -name '*.def' -o -name '*.gds' -o -name '*.spef' -o -name 'shapes.txt' -o -name 'fill_shapes.txt' \) \
 	  -delete 2>/dev/null; \
 	find $(SIGNOFF_OUT) -name '*.gds' -delete 2>/dev/null; \
@@ -237,7 +256,7 @@ early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(PLACED_DEF) -j $(SIGNOFF_JOBS) --out build/signoff/early
 
 # Checks that the project writes for itself, on the latest layout
-PROJECT_FILL_CHECKS ?= fill-fault fill-rule-fault
+PROJECT_FILL_CHECKS ?= fill-fault fill-rule-fault fill-drc fill-drc-fault
 project-checks: $(PROJECT_FILL_CHECKS) check-floorplan floorplan-faults metal-eco-fault metal-eco-antenna clock-report trunk-report trunk-faults sram-paths scan-sim reset-sim reset-pins \
   lockstep lockstep-fault equiv
 

@@ -1016,7 +1016,8 @@ of the report gives, for each metal layer, the pieces that were narrow after
 the opening (``narrow``), the boxes that replaced them (``boxed``; a narrow
 piece with no box of the width inside it is dropped), and the width and space
 faults left, which must be 0. Lines that start with ``narrow`` give up to
-four of each layer's narrow pieces, spread along x.
+four of each layer's narrow pieces, spread along x, where the kit's decks are
+run on a cut (section Kit decks on the fill).
 
 This check stands in for two kinds of the kit deck's items, which sign-off's
 ``drc`` check cannot judge on this block and ``signoff/pending`` lists with
@@ -1035,10 +1036,43 @@ TopMetal1 alone with a settings copy whose rules ask 6.0 um of width and
 3.5 um of spacing, where the stage draws 5.0 and 3.0 um, and requires it to
 fail on both (run record Release 1.6).
 
+Kit decks on the fill
+---------------------
+
+Sign-off's ``drc`` check runs the kit's main deck on the whole filled GDS,
+which holds the fill's spacing to drawn metal and its greatest width, but
+not its maximal deck (``[decks] extra_rules = false``, which is also what
+sign-off does at a release of a block this size), which holds the fill's
+least width and its spacing to other fill. ``make fill-drc`` runs the kit's
+own decks, unchanged, in two ways:
+
+* **On cuts.** It cuts a window of 20 x 20 um, with 15 um more round it,
+  out of ``7_fill.gds`` at each place of ``flow/balvi_vtx/drc_places.json``
+  and at each place that the fill stage's report names with ``narrow``, and
+  runs the kit's runner (``run_drc.py``, flat, without the density deck) with
+  its main and maximal decks on the cuts, every layer and cell included. A
+  marker inside a window fails the check. The cut ends shapes where no shape
+  ends, so markers within 1 um of a cut's edge are counted apart; a marker in
+  the 15 um round a window that lies farther from the edge fails the check. Each place of the file
+  is named by the filler width rule that it is chosen for.
+* **On the fill alone.** It copies every fill shape of the block (datatype
+  22), and nothing else, into a GDS of its own, and runs the kit's maximal
+  deck on it. This judges the fill's own width and spacing rules on every
+  fill shape of the block; the deck's other rules see only the fill.
+
+Each run fails on any marker, on a deck whose log does not end with its
+closing line, and on a marker that the script can't read. The reports are
+``fill_drc/cuts/report.txt`` and ``fill_drc/fill/report.txt`` under the build
+folder, with the kit's report databases beside them. ``make fill-drc-fault``
+runs both with a Metal2 fill box 0.5 um wide and two Metal3 fill boxes that
+overlap at a corner by 0.2 um planted in the middle of the notch, and
+requires both to find them on ``M2Fil.a1`` and ``M3Fil.a1``.
+
 In sign-off and CI
 ------------------
 
-``make project-checks`` runs the fill stage's two bad settings copies, the floorplan check and its two bad layouts,
+``make project-checks`` runs the fill stage's two bad settings copies, the
+kit's decks on the fill and their planted faults, the floorplan check and its two bad layouts,
 the metal-only stage's bad change list and antenna mend, the clock and trunk
 checks with the trunk check's bad copies, the SRAM check, the scan and reset
 simulations, the lockstep comparison with release 1.2 and its planted fault
