@@ -417,8 +417,8 @@ Keep out of the L on every layer up to TopMetal1, just as the abstract's
 obstructions say, and do not fill over it. TopMetal2 is yours over the whole
 block, and so is every layer over the notch, so your own fill must cover the
 notch and meet TopMetal2's density, which the block does not draw. The fill
-stage measured these densities over the L on the release 1.4 layout (run
-record Release 1.4), where the kit's bounds are 35% to 55% for Activ, 15% or
+stage measured these densities over the L on the release 1.6 layout (run
+record Release 1.6), where the kit's bounds are 35% to 55% for Activ, 15% or
 more for GatPoly, 35% to 60% for Metal1 to Metal5 and 25% to 70% for
 TopMetal1, and 25% (Activ, metals) up to 65% (Activ) or 75% (metals) in every
 800 um window:
@@ -426,15 +426,21 @@ TopMetal1, and 25% (Activ, metals) up to 65% (Activ) or 75% (metals) in every
 ==========  ==============  ============  ============  ======================
 Layer       Before fill     After fill    Fill shapes   Windows, after fill
 ==========  ==============  ============  ============  ======================
-Activ       36.12%          36.54%        5,944         34.0% to 38.9%
-GatPoly     18.20%          18.43%        6,254         16.1% to 20.8%
-Metal1      32.88%          40.03%        81,737        39.2% to 41.1%
-Metal2      14.15%          37.00%        164,268       32.3% to 44.7%
-Metal3      17.66%          36.35%        125,838       31.5% to 44.2%
-Metal4      13.33%          43.10%        202,202       34.9% to 47.6%
-Metal5       9.62%          37.96%        241,015       30.5% to 46.5%
-TopMetal1   10.41%          38.57%        27,194        30.6% to 42.3%
+Activ       36.10%          36.53%        5,945         34.03% to 38.89%
+GatPoly     18.12%          18.34%        6,255         15.80% to 20.79%
+Metal1      32.95%          39.96%        80,278        39.21% to 40.89%
+Metal2      14.10%          36.86%        163,719       32.38% to 44.47%
+Metal3      17.86%          35.85%        121,953       30.02% to 43.65%
+Metal4      13.43%          42.40%        198,009       34.71% to 48.10%
+Metal5       9.75%          37.80%        238,723       28.87% to 45.47%
+TopMetal1   10.41%          38.80%        27,400        28.26% to 41.55%
 ==========  ==============  ============  ============  ======================
+
+Every metal fill piece is at least the kit's filler width wide (1.0 um,
+5.0 um on TopMetal1), measured in a straight line and across corners, and
+at least the filler spacing from the next. The fill stage checks both on
+every piece, and the kit's maximal deck, run on the block's fill alone,
+gives no marker (run record Release 1.6, section Kit decks).
 
 The fill is not in the database, the DEF or the SPEF that you receive, so
 timing through the hand-off views does not see it. On a copy of the final
@@ -456,8 +462,12 @@ Density of the notch and of    The block fills only the L (section Fill). The no
 TopMetal2                      TopMetal2 are yours, and the kit's windows that straddle
                                the notch and its global TopMetal2 minimum can be met only
                                with your fill.
-Extra rules of the kit         Not run (``[decks] extra_rules = false``), which includes
-                               the antenna deck's extra rules.
+Extra rules of the kit         Not run by sign-off (``[decks] extra_rules = false``),
+                               which includes the antenna deck's extra rules. The
+                               project runs the kit's maximal deck on the block's fill
+                               alone and, with the main deck, on 29 cuts of the filled
+                               GDS, all without a marker (run record Release 1.6), but
+                               not on the whole block with every layer.
 SRAM macros                    Black boxes in DRC and LVS. Their insides are the kit's.
 Antennas across the edge       The abstract gives each pin's antenna data. Nets that run
                                from your cells into the block are yours to check.

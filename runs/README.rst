@@ -72,6 +72,10 @@ Release 1.5           81281d2     Table macro pins only at clk edges across a
                                   tracks; ``SIGNOFF OPEN`` on the density items
 Release 1.5 slack     81281d2     Sign-off's worst 100 setup and hold endpoints
 comparison                        against the flow's (generated)
+Release 1.6           6496075     Fill cut back to the kit's filler width across
+                                  corners, the kit's maximal deck on the fill
+                                  and on cuts; ``SIGNOFF OPEN`` on the density
+                                  items
 ====================  ==========  ==================================================
 
 Run table
@@ -120,6 +124,9 @@ clusters (5)                           slack only
 Release 1.3 (``--record``  79acd86     Sign-off        +0.280     0         +0.059     0         0        3.269
 from a clean checkout)
 Release 1.4 (``--record``  010180c     Sign-off,       +0.280     0         +0.059     0         0        3.269
+from a clean checkout)                 open on
+                                       density (6)
+Release 1.6 (``--record``  6496075     Sign-off,       +0.415     0         +0.055     0         0        3.280
 from a clean checkout)                 open on
                                        density (6)
 =========================  ==========  ==============  =========  ========  =========  ========  =======  =========
